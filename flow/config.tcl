@@ -1,0 +1,108 @@
+# DESIGN
+set design rdi
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+
+proc flow_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Hooks carry tool settings that stay outside the layout scripts, as in the OpenROAD flow.
+proc flow_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
+set netlist     [flow_setting SYNTH_NETLIST_FILES $flow_root/build/synth/rdi.v]
+set sdc_file    [flow_setting SDC_FILE $flow_root/constraints/rdi_func.sdc]
+set results_dir [flow_setting RESULTS_DIR $flow_root/build/flow]
+set reports_dir [flow_setting REPORTS_DIR $results_dir/reports]
+file mkdir $results_dir $reports_dir
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+# Threshold voltages as in synthesis; the first gives taps and scan buffers.
+set vt_tags {}
+foreach vt [flow_setting SYNTH_VT {LVT SLVT}] {
+  lappend vt_tags [string range $vt 0 end-2]
+}
+set vt_first [lindex $vt_tags 0]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set bank_master fakeram_256x64
+set buffer_master fakeram7_128x64
+set macro_lefs [list $platform_dir/lef/$bank_master.lef $platform_dir/lef/$buffer_master.lef]
+
+# LIBERTY BY CORNER
+# The SRAM views are typical only and go into every corner.
+foreach {corner tag} {slow SS typical TT fast FF} {
+  set lib_files($corner) {}
+  foreach vt $vt_tags {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend lib_files($corner) [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib.gz]] 0]
+    }
+    lappend lib_files($corner) $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  lappend lib_files($corner) $lib_dir/$bank_master.lib $lib_dir/$buffer_master.lib
+}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set core_utilization 0.48
+set core_aspect 2.0                ;# width over height
+set core_margin 2.16
+set outline_step 2.16              ;# lcm of the 0.27 um row and the 0.048 um M4 track pitch
+set macro_halo 1.08
+set bank_channel 16.416            ;# 14 um of tapped row plus a halo on each side
+set tap_master TAPCELL_ASAP7_75t_$vt_first
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_edges {
+  west  {spec_* ctrl_* core_clk core_rst_n fabric_clk fabric_rst_n scan_*}
+  east  {det_*}
+  north {pcw_in_*}
+  south {pcw_out_*}
+}
+set pin_middle_third {north south}
+
+# SCAN
+set scan_core_chains 7
+set scan_fabric_chain 7
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_buffer_master BUFx2_ASAP7_75t_$vt_first
+set scan_enable_buffer_master BUFx4_ASAP7_75t_$vt_first
+set scan_enable_fanout 24
+set sync_first_stage {(^|[./])stage1(\$\S*|_reg)?$}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_signal_layer M7
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MAX_ROUTING_LAYER) M7
+
+# PLATFORM SCRIPTS
+set ::env(TAP_CELL_NAME) $tap_master
+set ::env(MACRO_ROWS_HALO_X) $macro_halo
+set ::env(MACRO_ROWS_HALO_Y) $macro_halo
+
+# PLACEMENT
+# Fractional drives are barred to ease routing, as in synthesis, and repairs add no clock gates or
+# flops without scan.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*}
+set place_density 0.60
+set place_setup_margin 0
+
+# THREADS
+set_thread_count 8

@@ -1,0 +1,209 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+# READ DESIGN
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $lib_files(slow) {
+  read_liberty $lib
+}
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# OUTLINE
+# The core is sized from the netlist as synthesized, before the scan swap, so that the starting
+# utilization can be checked against the netlist alone.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $outline_step) * $outline_step}]
+set core_width [expr {$core_aspect * $core_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f %%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# CHIRP STORE
+# Banks stand in back-to-back pairs, R0 with its pins to the west and MY with its pins to the east,
+# so that one channel serves the pins of two banks.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    lappend banks [$inst getName]
+  }
+}
+set banks [lsort -dictionary $banks]
+if {[llength $banks] != 8} {
+  error "expected 8 $bank_master banks, found [llength $banks]"
+}
+
+set bank_master_db [[ord::get_db] findMaster $bank_master]
+set bank_width [microns [$bank_master_db getWidth]]
+set bank_height [microns [$bank_master_db getHeight]]
+set pair_x [list [expr {$core_left + $bank_channel}] \
+                 [expr {$core_left + 2 * $bank_channel + 2 * $bank_width}]]
+set row_y [list [expr {$core_top - $bank_height}] $core_bottom]
+
+set index 0
+foreach y $row_y {
+  foreach x $pair_x {
+    place_macro -macro_name [lindex $banks $index] -location [list $x $y] -orientation R0 -exact
+    incr index
+    place_macro -macro_name [lindex $banks $index] -location [list [expr {$x + $bank_width}] $y] -orientation MY -exact
+    incr index
+  }
+}
+
+# DETECTION BUFFER
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $buffer_master} {
+    lappend buffers [$inst getName]
+  }
+}
+if {[llength $buffers] != 1} {
+  error "expected one $buffer_master, found [llength $buffers]"
+}
+set buffer_master_db [[ord::get_db] findMaster $buffer_master]
+set buffer_width [microns [$buffer_master_db getWidth]]
+set buffer_height [microns [$buffer_master_db getHeight]]
+set track_pitch 0.048               ;# M4, the layer of the macro pins
+set buffer_y [expr {$core_bottom + [snap_down [expr {($core_height - $buffer_height) / 2}] $track_pitch]}]
+place_macro -macro_name [lindex $buffers 0] -location [list [expr {$core_right - $buffer_width}] $buffer_y] -orientation R0 -exact
+
+# KEEP-OUTS
+# Each macro carries a halo in the database as well as the row cut below, so that placers and
+# the floorplan check see the same keep-out.
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    set box [$inst getBBox]
+    puts [format "Macro %s %s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] [$inst getOrient] \
+      [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+
+# TAPS AND ROWS
+# The platform script cuts the rows a halo away from every macro and drops the pieces that get
+# no tap, which is why the channels are wider than 14 um.
+source $platform_dir/openRoad/tapcell.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SCAN FLOPS
+scan_swap_flops
+
+# PINS
+# Each bit of the point-cloud bus leaves the south edge straight below where it enters the north
+# edge, so that the bus runs north to south without jogs. The outputs follow their inputs and take
+# no region of their own.
+set mirrored {}
+set followers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match pcw_in_* $name]} {
+    set follower [string map {pcw_in_ pcw_out_} $name]
+    lappend mirrored $name $follower
+    dict set followers $follower 1
+  }
+}
+set_io_pin_constraint -mirrored_pins $mirrored
+
+set edge_names {west left east right north top south bottom}
+foreach {edge patterns} $pin_edges {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[dict exists $followers $name]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    continue
+  }
+  set side [dict get $edge_names $edge]
+  if {$edge in $pin_middle_third} {
+    set region "$side:[expr {$die_width / 3}]-[expr {2 * $die_width / 3}]"
+  } else {
+    set region "$side:*"
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 11.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays above M6 break the kit's cut spacing on V6 and V8.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The grid halo stays inside the row halo, so that the rails beside a macro still meet core straps.
+define_pdn_grid -name srams -macro -cells [list $bank_master $buffer_master] -voltage_domains CORE \
+  -halo [expr {$macro_halo / 2}]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.0 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+# OUTPUT
+write_db $results_dir/1_floorplan.odb
+write_def $results_dir/1_floorplan.def

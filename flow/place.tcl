@@ -1,0 +1,101 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+# READ DESIGN
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $lib_files(slow) {
+  read_liberty $lib
+}
+set_dont_use $dont_use_cells
+read_db $results_dir/1_floorplan.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook PRE_GLOBAL_PLACE_TCL
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN STITCH
+scan_stitch_chains
+scan_enable_tree
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+flow_hook PRE_REPAIR_TIMING_TCL
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set timing_report $reports_dir/2_place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $timing_report
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/2_place_limits.rpt
+report_design_area
+
+# Threshold voltage mix
+set vt_counts {}
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $tap_master} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt]} {
+    dict incr vt_counts $vt
+    incr cell_count
+  }
+}
+dict for {vt count} $vt_counts {
+  puts [format "Threshold voltage %s: %d of %d cells, %.1f %%" $vt $count $cell_count [expr {100.0 * $count / $cell_count}]]
+}
+
+# Lane region density
+# The region runs from the channel east of the chirp store to the detection buffer's halo, over
+# the full core height.
+set core [$block getCoreArea]
+set lane_left [$core xMin]
+set lane_right [$core xMax]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$master getName] eq $bank_master} {
+    set lane_left [expr {max($lane_left, [$box xMax] + round($bank_channel * $dbu))}]
+  } else {
+    set lane_right [expr {min($lane_right, [$box xMin] - round($macro_halo * $dbu))}]
+  }
+}
+set lane_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set overlap [expr {min([$box xMax], $lane_right) - max([$box xMin], $lane_left)}]
+  if {$overlap > 0} {
+    set lane_area [expr {$lane_area + double($overlap) * [$box dy]}]
+  }
+}
+set region_area [expr {double($lane_right - $lane_left) * [$core dy]}]
+puts [format "Lane region: x %.2f to %.2f um, cell density %.1f %%" \
+  [expr {double($lane_left) / $dbu}] [expr {double($lane_right) / $dbu}] [expr {100.0 * $lane_area / $region_area}]]
+
+# OUTPUT
+write_db $results_dir/2_place.odb
+write_def $results_dir/2_place.def
