@@ -1,0 +1,157 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/flow.mk
+
+THREADS ?= 4
+LANES ?=
+SIGNOFF_HOME ?= /opt/signoff
+
+# DESIGN
+read_design = python3 -c 'import json, re, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+
+TOP := $(shell $(read_design) 'd["top"]')
+RTL_FILES := $(shell $(read_design) '" ".join(d["files"])')
+BENCH_TOP := $(shell $(read_design) 'd["bench"]["top"]')
+BENCH_FILES := $(shell $(read_design) '" ".join(d["bench"]["files"])')
+BENCH_PERIOD := $(shell $(read_design) 'd["clocks"][0]["period_ns"]')
+CLOCK_PORTS := $(shell $(read_design) '" ".join(c["port"] for c in d["clocks"])')
+SIM_MODELS := $(wildcard sim/*.sv)
+
+# Each run is named after its plusargs, with anything but letters, digits and dots turned into
+# underscores (+test=workload gives test_workload).
+bench_name = re.sub(r"[^A-Za-z0-9.]+", "_", args.replace("+", "").strip())
+BENCH_RUNS := $(shell $(read_design) '" ".join($(bench_name) for args in d["bench"]["plusargs"])')
+bench_plusargs = $(shell $(read_design) '{$(bench_name): args for args in d["bench"]["plusargs"]}["$(1)"]')
+
+FUNC_SDC := constraints/rdi_func.sdc
+SHIFT_SDC := constraints/rdi_shift.sdc
+SIGNOFF_CONFIG := signoff/rdi.toml
+EARLY_INPUT ?= build/flow/2_place.def
+
+STAMPS := build/stamps
+NETLIST := build/synth/$(TOP).v
+FLOORPLAN := build/flow/1_floorplan.odb
+PLACED := build/flow/2_place.def
+CTS := build/flow/3_cts.odb
+ROUTED := build/flow/4_route.odb
+FINAL_DEF := build/flow/final.def
+FINAL_GDS := build/flow/final.gds
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# TARGETS
+.PHONY: all synth floorplan place cts route finish gds bench equiv early check ci clean
+
+all: gds bench
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+place: $(PLACED)
+cts: $(CTS)
+route: $(ROUTED)
+finish: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+bench: $(STAMPS)/bench.pass
+equiv: $(STAMPS)/equiv.pass
+early: $(STAMPS)/early.pass
+
+ci: check equiv early
+
+check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+clean:
+	rm -rf build/synth build/flow build/bench build/equiv $(STAMPS)
+
+# STAMPS
+# A stamp lists the hashes of a stage's inputs and its settings, and is rewritten only when these
+# change. Stages depend on their stamp, so they rerun when an input's content changes and never
+# because of a file date alone.
+$(shell mkdir -p $(STAMPS))
+
+FORCE:
+
+define stamp
+	$(file >$@.new,$(1))
+	@sha256sum $(sort $(filter-out FORCE,$^)) >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth.sha256: $(RTL_FILES) $(FUNC_SDC) $(SIGNOFF_HOME)/sdc.tcl design.json tools/flow.mk $(SYNTHESIS_TOOL) FORCE
+	$(call stamp,$(SYNTHESIS_VERSION) $(SYNTHESIS_SETTINGS))
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synthesize,$(@D))
+	cat $(@D)/summary.txt
+
+# PLACE AND ROUTE
+# Each layout script reads the database of the stage before it and writes its own under build/flow.
+LAYOUT_SETTINGS = SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+  RESULTS_DIR=$(CURDIR)/build/flow REPORTS_DIR=$(CURDIR)/build/flow/reports
+
+# $(call layout_stage,NAME,SCRIPT,INPUTS,OUTPUT)
+define layout_stage
+$(STAMPS)/$(1).sha256: $(3) $(FUNC_SDC) flow/config.tcl $(2) tools/flow.mk FORCE
+	$$(call stamp,$$(LAYOUT_VERSION) $$(LAYOUT_SETTINGS))
+
+$(4): $(STAMPS)/$(1).sha256
+	mkdir -p $$(@D)/reports
+	env $$(LAYOUT_SETTINGS) LAYOUT_THREADS=$$(THREADS) $$(call layout,$(2),$$(@D)/$(1).log)
+endef
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(NETLIST) flow/scan.tcl,$(FLOORPLAN)))
+$(eval $(call layout_stage,place,flow/place.tcl,$(FLOORPLAN) flow/scan.tcl,$(PLACED)))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACED),$(CTS)))
+$(eval $(call layout_stage,route,flow/route.tcl,$(CTS),$(ROUTED)))
+$(eval $(call layout_stage,finish,flow/finish.tcl,$(ROUTED),$(FINAL_DEF)))
+
+$(STAMPS)/gds.sha256: $(FINAL_DEF) scripts/stream_gds.py FORCE
+	$(call stamp,$(SYNTH_VT))
+
+$(FINAL_GDS): $(STAMPS)/gds.sha256
+	SYNTH_VT='$(SYNTH_VT)' $(PYTHON) scripts/stream_gds.py --def $(FINAL_DEF) --out $@
+
+# SIMULATION
+# Each entry of the bench's plusargs is one run, which passes when its last verdict is BENCH PASS.
+BENCH_DIR := build/bench
+BENCH_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
+
+$(STAMPS)/bench.sha256: $(BENCH_SOURCES) design.json tools/flow.mk FORCE
+	$(call stamp,$(SIMULATION_VERSION) $(BENCH_RUNS) $(BENCH_PERIOD))
+
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(STAMPS)/bench.sha256
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	$(call build_bench,$(BENCH_TOP),$(BENCH_DIR),$(BENCH_SOURCES))
+
+$(BENCH_DIR)/%.log: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	$< $(call bench_plusargs,$*) +period_ns=$(BENCH_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; false; }
+	! grep -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' $@.run
+	test "$$(grep '^BENCH ' $@.run | tail -1)" = "BENCH PASS"
+	mv $@.run $@
+
+$(STAMPS)/bench.pass: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
+	mkdir -p $(@D)
+	touch $@
+
+# EQUIVALENCE
+# The synthesized netlist against the RTL, with the synthesis stages as hints.
+$(STAMPS)/equiv.sha256: $(NETLIST) $(RTL_FILES) design.json tools/flow.mk FORCE
+	$(call stamp,$(EQUIVALENCE_VERSION) $(SYNTH_LIBS) $(LANES))
+
+$(STAMPS)/equiv.pass: $(STAMPS)/equiv.sha256
+	$(call check_equivalence,build/equiv,$(NETLIST),$(dir $(NETLIST))stages)
+	touch $@
+
+# SIGN-OFF
+$(STAMPS)/early.sha256: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) signoff/rdi.limits.toml design.json FORCE
+	$(call stamp,$(shell signoff --version))
+
+$(STAMPS)/early.pass: $(STAMPS)/early.sha256
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	touch $@
