@@ -35,6 +35,15 @@ LAYOUT_VERSION = $(shell laypnr --version)
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
+# $(call layout_checked,SCRIPT,LOG)
+# The stages through placement stop at anything that the router would otherwise drop or guess,
+# such as a constraint that matches nothing, and end with the checks that the hook names. Untimed
+# endpoints (STA-9764) are judged by the flow's own check, which allows the reset synchronizer
+# inputs and the scan chain heads.
+LAYOUT_CHECK_HOOK = tools/hooks/place_checks.tcl
+layout_checked = POST_PLACE_TCL=$(CURDIR)/$(LAYOUT_CHECK_HOOK) laypnr --no-guess --allow STA-9764 -exit -no_init -no_splash \
+  -threads $(THREADS) -log $(2) $(1)
+
 # SIMULATION
 SIMULATION_VERSION = $(shell poppy --version)
 
@@ -51,7 +60,9 @@ empty :=
 space := $(empty) $(empty)
 quoted_list = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))]
 
-# $(call check_equivalence,OUTPUT_DIR,NETLIST,STAGES)
+# $(call check_equivalence,OUTPUT_DIR,NETLIST,STAGES,REMOVED_PORTS,CONSTANTS)
+# A netlist with scan is compared in functional mode: the constants hold the scan enable, and the
+# scan outputs, which the RTL ties low, are taken off both sides.
 # The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in
 # the real folder with the reference, the netlist and the stages one folder below. There are two
 # clocks, so glitches and crossings are left to the crossing check. The reference holds x from
@@ -60,8 +71,8 @@ define check_equivalence
 rm -rf $(1)
 mkdir -p $(1)/in
 gatesyn ref --top $(TOP) $(if $(LANES),-G LANES=$(LANES)) $(addprefix --lib ,$(SYNTH_LIBS)) \
-  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1
-cp $(2) $(1)/in/netlist.v
+  $(addprefix --remove-port ,$(4)) -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1
+sed $(foreach port,$(4),-e 's/^    $(port),$$//' -e 's/^ output \(.*\) $(port);/ wire \1 $(port);/') $(2) > $(1)/in/netlist.v
 cp -r $(3) $(1)/in/stages
 printf '%s\n' \
   "input_paths:" \
@@ -75,6 +86,7 @@ printf '%s\n' \
   "coarse_cells: true" \
   "clock: $(call quoted_list,$(CLOCK_PORTS))" \
   "control_rule: off" \
+  $(if $(5),"constants: {$(5)}") \
   "hints: ['in/stages']" \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQUIVALENCE_WALL_S)" \
