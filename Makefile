@@ -42,7 +42,7 @@ FINAL_GDS := build/flow/final.gds
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: all synth floorplan place cts route finish gds bench equiv early check ci clean
+.PHONY: all synth floorplan place cts route finish gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench
 
@@ -57,10 +57,22 @@ bench: $(STAMPS)/bench.pass
 equiv: $(STAMPS)/equiv.pass
 early: $(STAMPS)/early.pass
 
-ci: check equiv early
+# The continuous-integration run: the sign-off command on the sources, the flow through
+# placement with its own checks, equivalence of the placed netlist, the early sign-off run on the
+# placed design, and each own check seen to fail on its bad case.
+ci: check place floorplan-check equiv early cases
+	@echo "CI: 6 passed, 0 failed"
 
 check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+floorplan-check: $(PLACED)
+	CHECK_DEF=$(CURDIR)/$(PLACED) openroad -exit scripts/check_floorplan.tcl
+
+# Each own check must fail on its bad case.
+cases: $(PLACED)
+	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > build/case_pin_side.log 2>&1
+	grep -Eq "FAIL +settings.pin_edges" build/case_pin_side.log
 
 clean:
 	rm -rf build/synth build/flow build/bench build/equiv $(STAMPS)
@@ -94,18 +106,18 @@ $(NETLIST): $(STAMPS)/synth.sha256
 LAYOUT_SETTINGS = SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
   RESULTS_DIR=$(CURDIR)/build/flow REPORTS_DIR=$(CURDIR)/build/flow/reports
 
-# $(call layout_stage,NAME,SCRIPT,INPUTS,OUTPUT)
+# $(call layout_stage,NAME,SCRIPT,INPUTS,OUTPUT,RUNNER)
 define layout_stage
-$(STAMPS)/$(1).sha256: $(3) $(FUNC_SDC) flow/config.tcl $(2) tools/flow.mk FORCE
+$(STAMPS)/$(1).sha256: $(3) $(FUNC_SDC) flow/config.tcl flow/checks.tcl $(2) tools/flow.mk $(LAYOUT_CHECK_HOOK) FORCE
 	$$(call stamp,$$(LAYOUT_VERSION) $$(LAYOUT_SETTINGS))
 
 $(4): $(STAMPS)/$(1).sha256
 	mkdir -p $$(@D)/reports
-	env $$(LAYOUT_SETTINGS) LAYOUT_THREADS=$$(THREADS) $$(call layout,$(2),$$(@D)/$(1).log)
+	env $$(LAYOUT_SETTINGS) LAYOUT_THREADS=$$(THREADS) $$(call $(or $(5),layout),$(2),$$(@D)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(NETLIST) flow/scan.tcl,$(FLOORPLAN)))
-$(eval $(call layout_stage,place,flow/place.tcl,$(FLOORPLAN) flow/scan.tcl,$(PLACED)))
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(NETLIST) flow/scan.tcl,$(FLOORPLAN),layout_checked))
+$(eval $(call layout_stage,place,flow/place.tcl,$(FLOORPLAN) flow/scan.tcl,$(PLACED),layout_checked))
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACED),$(CTS)))
 $(eval $(call layout_stage,route,flow/route.tcl,$(CTS),$(ROUTED)))
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(ROUTED),$(FINAL_DEF)))
@@ -140,12 +152,17 @@ $(STAMPS)/bench.pass: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
 	touch $@
 
 # EQUIVALENCE
-# The synthesized netlist against the RTL, with the synthesis stages as hints.
-$(STAMPS)/equiv.sha256: $(NETLIST) $(RTL_FILES) design.json tools/flow.mk FORCE
+# The placed netlist, with its scan chains and repairs, against the RTL, with the synthesis stages
+# as hints.
+PLACED_NETLIST := build/flow/2_place.v
+
+$(PLACED_NETLIST): $(PLACED)
+
+$(STAMPS)/equiv.sha256: $(PLACED_NETLIST) $(RTL_FILES) design.json tools/flow.mk FORCE
 	$(call stamp,$(EQUIVALENCE_VERSION) $(SYNTH_LIBS) $(LANES))
 
 $(STAMPS)/equiv.pass: $(STAMPS)/equiv.sha256
-	$(call check_equivalence,build/equiv,$(NETLIST),$(dir $(NETLIST))stages)
+	$(call check_equivalence,build/equiv,$(PLACED_NETLIST),$(dir $(NETLIST))stages,scan_out,scan_en: 0)
 	touch $@
 
 # SIGN-OFF

@@ -39,13 +39,13 @@ First review
      - high
      - After beat 127 without ``spec_tlast``, capture discards up to and including the next
        ``spec_tlast`` and flags the frame.
-     - ``format``
+     - ``malformed``
    * - R4
      - An early ``spec_tlast`` after an odd number of bins leaves the rest of the chirp with old or
        unknown contents, since the banks have no write mask.
      - medium
      - Capture writes zero words for the rest of the chirp, with a zero partner for a final odd bin.
-     - ``format``
+     - ``malformed``
    * - R5
      - A port takes a transfer at the edge after its reset asserts, and the logic behind it loses it.
      - medium
@@ -88,7 +88,7 @@ Second review
      - high
      - An ``ABORT`` command ends a capture: the rest of the frame is stored as zeros, the frame is
        processed with its error flag, and the block returns to idle.
-     - ``format``
+     - ``malformed``
    * - S2
      - A core reset in mid-capture leaves the source holding the rest of its frame, which the next
        start takes as the beginning of a new frame. Every later frame mixes two source frames with
@@ -97,7 +97,7 @@ Second review
      - A core reset, an abort and every format error set ``FLUSH``. Outside capture the block then
        discards beats until the next accepted start. Software starts a frame only when the source is
        idle.
-     - ``format``, ``resets``
+     - ``malformed``, ``resets``
    * - S3
      - A reset that drops ``ctrl_ack``, ``spec_tready`` or ``det_tvalid`` asynchronously can change
        them inside the setup window of a neighbour that is still running.
@@ -118,4 +118,4 @@ Second review
      - medium
      - The core keeps a per-frame error flag for the beats, cleared at the next start. The fabric
        keeps a sticky ``FORMAT_ERROR`` event that only software clears.
-     - ``format``
+     - ``malformed``

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 
 # READ DESIGN
 read_lef $tech_lef
@@ -22,6 +23,7 @@ global_placement -timing_driven -density $place_density
 # SCAN STITCH
 scan_stitch_chains
 scan_enable_tree
+global_connect
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
@@ -32,6 +34,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
+
+# FLOW CHECKS
+check_macros
+check_supplies
+check_constrained_endpoints $reports_dir/2_place_unconstrained.rpt
 
 # REPORTS
 estimate_parasitics -placement
@@ -96,6 +103,9 @@ set region_area [expr {double($lane_right - $lane_left) * [$core dy]}]
 puts [format "Lane region: x %.2f to %.2f um, cell density %.1f %%" \
   [expr {double($lane_left) / $dbu}] [expr {double($lane_right) / $dbu}] [expr {100.0 * $lane_area / $region_area}]]
 
+flow_hook POST_PLACE_TCL
+
 # OUTPUT
 write_db $results_dir/2_place.odb
 write_def $results_dir/2_place.def
+write_verilog $results_dir/2_place.v
