@@ -25,6 +25,10 @@ scan_stitch_chains
 scan_enable_tree
 global_connect
 
+# PORT BUFFERS
+# Every switching port meets a buffer, so that the block's pins see one known load and drive.
+buffer_ports
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
