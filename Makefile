@@ -39,10 +39,11 @@ CTS := build/flow/3_cts.odb
 ROUTED := build/flow/4_route.odb
 FINAL_DEF := build/flow/final.def
 FINAL_GDS := build/flow/final.gds
+ECO_DONE := build/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: all synth floorplan place cts route finish gds bench equiv early check ci clean floorplan-check cases
+.PHONY: all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench
 
@@ -52,6 +53,7 @@ place: $(PLACED)
 cts: $(CTS)
 route: $(ROUTED)
 finish: $(FINAL_DEF)
+eco: $(ECO_DONE)
 gds: $(FINAL_GDS)
 bench: $(STAMPS)/bench.pass
 equiv: $(STAMPS)/equiv.pass
@@ -104,11 +106,11 @@ $(NETLIST): $(STAMPS)/synth.sha256
 # PLACE AND ROUTE
 # Each layout script reads the database of the stage before it and writes its own under build/flow.
 LAYOUT_SETTINGS = SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
-  RESULTS_DIR=$(CURDIR)/build/flow REPORTS_DIR=$(CURDIR)/build/flow/reports
+  SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_SDC) RESULTS_DIR=$(CURDIR)/build/flow REPORTS_DIR=$(CURDIR)/build/flow/reports
 
 # $(call layout_stage,NAME,SCRIPT,INPUTS,OUTPUT,RUNNER)
 define layout_stage
-$(STAMPS)/$(1).sha256: $(3) $(FUNC_SDC) flow/config.tcl flow/checks.tcl $(2) tools/flow.mk $(LAYOUT_CHECK_HOOK) FORCE
+$(STAMPS)/$(1).sha256: $(3) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl flow/checks.tcl $(2) tools/flow.mk $(LAYOUT_CHECK_HOOK) FORCE
 	$$(call stamp,$$(LAYOUT_VERSION) $$(LAYOUT_SETTINGS))
 
 $(4): $(STAMPS)/$(1).sha256
@@ -122,7 +124,16 @@ $(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACED),$(CTS)))
 $(eval $(call layout_stage,route,flow/route.tcl,$(CTS),$(ROUTED)))
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(ROUTED),$(FINAL_DEF)))
 
-$(STAMPS)/gds.sha256: $(FINAL_DEF) scripts/stream_gds.py FORCE
+# The ECO repairs what extraction shows on the routed design and writes the final views again. Its
+# stamp follows the routed database, not the final views that it rewrites.
+$(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl flow/finish.tcl flow/eco.tcl tools/flow.mk FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
+
+$(ECO_DONE): $(STAMPS)/eco.sha256 | $(FINAL_DEF)
+	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(THREADS) $(call layout,flow/eco.tcl,$(@D)/eco.log)
+	touch $@
+
+$(STAMPS)/gds.sha256: $(ECO_DONE) scripts/stream_gds.py FORCE
 	$(call stamp,$(SYNTH_VT))
 
 $(FINAL_GDS): $(STAMPS)/gds.sha256

@@ -105,4 +105,4 @@ set place_density 0.60
 set place_setup_margin 0
 
 # THREADS
-set_thread_count 8
+set_thread_count [flow_setting LAYOUT_THREADS 8]
