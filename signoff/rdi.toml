@@ -43,3 +43,65 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement, so the RTL ties scan_out low"
+
+# POWER AND IR DROP
+# The workload window is the processing of the full frame. The SoC feeds each rail from 16 um bumps
+# on a 50 um pitch, VDD and VSS staggered by 25 um, so the feed points lie on the M9 straps under
+# each bump: rows at y = 30 and 80 um, three points along the strap inside each 16 um pad.
+[power]
+workload = "test=workload"
+from_ns = "process_start_ns"
+to_ns = "process_end_ns"
+mode = "func"
+sources.VDD = [
+  ["M9", 38.86, 23.0],
+  ["M9", 38.86, 30.0],
+  ["M9", 38.86, 37.0],
+  ["M9", 38.86, 73.0],
+  ["M9", 38.86, 80.0],
+  ["M9", 38.86, 87.0],
+  ["M9", 88.86, 23.0],
+  ["M9", 88.86, 30.0],
+  ["M9", 88.86, 37.0],
+  ["M9", 88.86, 73.0],
+  ["M9", 88.86, 80.0],
+  ["M9", 88.86, 87.0],
+  ["M9", 138.86, 23.0],
+  ["M9", 138.86, 30.0],
+  ["M9", 138.86, 37.0],
+  ["M9", 138.86, 73.0],
+  ["M9", 138.86, 80.0],
+  ["M9", 138.86, 87.0],
+  ["M9", 188.86, 23.0],
+  ["M9", 188.86, 30.0],
+  ["M9", 188.86, 37.0],
+  ["M9", 188.86, 73.0],
+  ["M9", 188.86, 80.0],
+  ["M9", 188.86, 87.0],
+]
+sources.VSS = [
+  ["M9", 13.86, 23.0],
+  ["M9", 13.86, 30.0],
+  ["M9", 13.86, 37.0],
+  ["M9", 13.86, 73.0],
+  ["M9", 13.86, 80.0],
+  ["M9", 13.86, 87.0],
+  ["M9", 63.86, 23.0],
+  ["M9", 63.86, 30.0],
+  ["M9", 63.86, 37.0],
+  ["M9", 63.86, 73.0],
+  ["M9", 63.86, 80.0],
+  ["M9", 63.86, 87.0],
+  ["M9", 113.86, 23.0],
+  ["M9", 113.86, 30.0],
+  ["M9", 113.86, 37.0],
+  ["M9", 113.86, 73.0],
+  ["M9", 113.86, 80.0],
+  ["M9", 113.86, 87.0],
+  ["M9", 163.86, 23.0],
+  ["M9", 163.86, 30.0],
+  ["M9", 163.86, 37.0],
+  ["M9", 163.86, 73.0],
+  ["M9", 163.86, 80.0],
+  ["M9", 163.86, 87.0],
+]

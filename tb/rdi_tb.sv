@@ -339,6 +339,7 @@ module rdi_tb;
   bit             capture_active = 1'b0;
   longint         capture_start_cycle = 0;
   longint         capture_end_cycle = 0;
+  realtime        capture_end_time = 0;
   longint         last_detection_cycle = 0;
   real            last_detection_time = 0.0;
   logic [64:0]    expected_queue [$];  // {last, beat}
@@ -359,6 +360,7 @@ module rdi_tb;
     if (model.capture_done()) begin
       capture_active = 1'b0;
       capture_end_cycle = core_cycle;
+      capture_end_time = $realtime;
       expect_frame();
     end
   endfunction
@@ -849,6 +851,8 @@ module rdi_tb;
       passes = (cfg.hyp_count + lanes - 1) / lanes;
       cycles = last_detection_cycle - capture_end_cycle;
       $display("FIGURE frame_cycles %0d", cycles);
+      $display("FIGURE process_start_ns %0.3f", capture_end_time);
+      $display("FIGURE process_end_ns %0.3f", last_detection_time);
       if (cycles > FRAME_CYCLES_LIMIT) fail($sformatf("frame took %0d core cycles, limit %0d", cycles, FRAME_CYCLES_LIMIT));
       if (cycles < passes * 4096 + BINS) fail($sformatf("frame took %0d core cycles, fewer than its passes need", cycles));
       expect_register(STATUS_ADDR, 32'h0, "STATUS after the workload frame");
