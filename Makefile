@@ -43,7 +43,7 @@ ECO_DONE := build/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench
 
@@ -58,6 +58,18 @@ gds: $(FINAL_GDS)
 bench: $(STAMPS)/bench.pass
 equiv: $(STAMPS)/equiv.pass
 early: $(STAMPS)/early.pass
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks of what the command
+# does not measure: SLVT share, floorplan and pin edges of the final layout, and the clock trees'
+# insertion, skew, port registers and slew.
+signoff: $(FINAL_GDS) own-checks
+	signoff run $(SIGNOFF_CONFIG)
+
+own-checks: $(FINAL_GDS)
+	tclsh scripts/vt_share.tcl $(FINAL_DEF)
+	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) openroad -exit scripts/check_floorplan.tcl
+	openroad -exit -no_init scripts/clock_report.tcl
 
 # The continuous-integration run: the sign-off command on the sources, the flow through
 # placement with its own checks, equivalence of the placed netlist, the early sign-off run on the

@@ -45,7 +45,7 @@ module rdi_detect #(
   logic                 job_last_pass;
   logic [5:0]           job_hyp_base;
 
-  // Results padded to a power of two, so that the walk never reads past them
+  // Results padded to a power of two, so that the walk never reads past them.
   logic [LANE_SLOTS-1:0]        slot_valid;
   logic [LANE_SLOTS-1:0][31:0]  slot_i;
   logic [LANE_SLOTS-1:0][31:0]  slot_q;
@@ -85,8 +85,8 @@ module rdi_detect #(
   end
 
   // PIPELINE TAGS
-  // Stage 1 selects the lane, 2 takes absolute values, 3 orders them, 4 adds, and the running best
-  // is updated at the end of stage 4.
+  // Stage 1 selects the lane, 2 takes absolute values, 3 compares them and sums both orders, 4
+  // selects the magnitude, and the running best is updated at the end of stage 4.
   logic [4:1]           stage_valid;
   logic [4:1]           stage_lane_valid;
   logic [4:1]           stage_first;
@@ -126,7 +126,6 @@ module rdi_detect #(
   );
 
   // MAGNITUDE
-  // Both orderings are summed next to the comparison, so that stage 4 only selects.
   logic signed [31:0] lane_i;
   logic signed [31:0] lane_q;
   logic [31:0]        abs_i;

@@ -6,7 +6,7 @@ FRAMES      ?= 4
 JOBS        ?= 2
 
 SOURCES := \
-  $(ROOT)/tests/unit/icg_model.sv \
+  $(ROOT)/sim/ICGx2_ASAP7_75t_L.sv \
   $(ROOT)/sim/fakeram_256x64.sv \
   $(ROOT)/rtl/rdi_clock_gate.sv \
   $(ROOT)/rtl/rdi_sram_256x64.sv \
