@@ -51,6 +51,13 @@ SIMULATION_VERSION = $(shell poppy --version)
 build_bench = poppy verilate --binary --timing -Wno-fatal -j $(THREADS) --top-module $(1) \
   -Mdir $(2)/obj -o $(1) $(3) 2>&1 | tee $(2)/build.log
 
+# $(call simulate,TOP,OUTPUT_DIR,FILE_LIST)
+# Compiles and runs in one step, in four states with every register unknown at the start, and exits
+# non-zero on $error. The log is OUTPUT_DIR/sim.log.
+SIMULATION_SEED ?= 1
+simulate = poppy sim -f $(3) --top $(1) --seed $(SIMULATION_SEED) --timescale 1ns/1ps \
+  --threads $(THREADS) > $(2)/sim.log 2>&1
+
 # EQUIVALENCE
 EQUIVALENCE_VERSION = $(shell gatesyn --version; eqcheck --version)
 EQUIVALENCE_WALL_S ?= 1800
