@@ -35,6 +35,7 @@ STAMPS := build/stamps
 NETLIST := build/synth/$(TOP).v
 FLOORPLAN := build/flow/1_floorplan.odb
 PLACED := build/flow/2_place.def
+PLACED_NETLIST := build/flow/2_place.v
 CTS := build/flow/3_cts.odb
 ROUTED := build/flow/4_route.odb
 FINAL_DEF := build/flow/final.def
@@ -43,7 +44,7 @@ ECO_DONE := build/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench
 
@@ -56,8 +57,75 @@ finish: $(FINAL_DEF)
 eco: $(ECO_DONE)
 gds: $(FINAL_GDS)
 bench: $(STAMPS)/bench.pass
+scan-sim: $(STAMPS)/scan-sim.pass
+xprop: $(STAMPS)/xprop.pass
 equiv: $(STAMPS)/equiv.pass
 early: $(STAMPS)/early.pass
+
+# SCAN SHIFT
+# The chains are traced in the final netlist, and every chain is shifted in the simulator with the
+# cells modelled from their Liberty.
+FINAL_NETLIST := build/flow/final.v
+SCAN_DIR := build/scan
+SCAN_TRACE = $(PYTHON) tests/scan/scan_chains.py --cell-libs '$(strip $(CELL_LIBS))' \
+  --macro-libs '$(MACRO_LIBS)' --bench tests/scan/scan_shift_tb.sv
+
+$(FINAL_NETLIST): $(ECO_DONE)
+
+$(STAMPS)/scan-sim.sha256: $(FINAL_NETLIST) tests/scan/scan_chains.py tests/scan/scan_shift_tb.sv tools/flow.mk FORCE
+	$(call stamp,$(SIMULATION_VERSION) $(SIMULATION_SEED) $(CELL_LIBS) $(MACRO_LIBS))
+
+$(STAMPS)/scan-sim.pass: $(STAMPS)/scan-sim.sha256
+	rm -rf $(SCAN_DIR)
+	$(SCAN_TRACE) --netlist $(FINAL_NETLIST) --out $(SCAN_DIR)
+	$(call simulate,scan_shift_tb,$(SCAN_DIR),$(SCAN_DIR)/files.f) || { tail -20 $(SCAN_DIR)/sim.log; false; }
+	grep -qx 'SCAN PASS' $(SCAN_DIR)/sim.log
+	touch $@
+
+# FOUR-STATE RESET
+XPROP_DIR := build/xprop
+XPROP_SOURCES := $(SIM_MODELS) $(RTL_FILES) tests/xprop/xprop_tb.sv
+
+$(STAMPS)/xprop.sha256: $(XPROP_SOURCES) design.json tools/flow.mk FORCE
+	$(call stamp,$(SIMULATION_VERSION) $(SIMULATION_SEED))
+
+$(STAMPS)/xprop.pass: $(STAMPS)/xprop.sha256
+	rm -rf $(XPROP_DIR)
+	mkdir -p $(XPROP_DIR)
+	readlink -f $(XPROP_SOURCES) > $(XPROP_DIR)/files.f
+	$(call simulate,xprop_tb,$(XPROP_DIR),$(XPROP_DIR)/files.f) || { tail -20 $(XPROP_DIR)/sim.log; false; }
+	grep -qx 'XPROP PASS' $(XPROP_DIR)/sim.log
+	touch $@
+
+# BAD CASES OF THE SIMULATIONS
+# A swapped scan input must leave a flop on no chain, a scan enable tied low must corrupt the shifted
+# data, and the EVENTS register without its reset must be read as unknown. The scan cases take the
+# placed netlist, which CI reaches.
+SCAN_CASE_DIR := build/scan-case
+XPROP_CASE_DIR := build/xprop-case
+
+scan-case-swap: $(PLACED_NETLIST)
+	rm -rf $(SCAN_CASE_DIR)/swap
+	$(PYTHON) tests/cases/scan_netlist_edits.py --edit swap-si $< $(SCAN_CASE_DIR)/swap/final.v
+	! $(SCAN_TRACE) --netlist $(SCAN_CASE_DIR)/swap/final.v --out $(SCAN_CASE_DIR)/swap > $(SCAN_CASE_DIR)/swap/trace.log 2>&1
+	grep -q '^SCAN FAIL: .* on no chain' $(SCAN_CASE_DIR)/swap/trace.log
+
+scan-case-se: $(PLACED_NETLIST)
+	rm -rf $(SCAN_CASE_DIR)/se
+	$(PYTHON) tests/cases/scan_netlist_edits.py --edit tie-se $< $(SCAN_CASE_DIR)/se/final.v
+	$(SCAN_TRACE) --netlist $(SCAN_CASE_DIR)/se/final.v --out $(SCAN_CASE_DIR)/se
+	! $(call simulate,scan_shift_tb,$(SCAN_CASE_DIR)/se,$(SCAN_CASE_DIR)/se/files.f)
+	grep -q '^SCAN FAIL' $(SCAN_CASE_DIR)/se/sim.log
+
+xprop-case:
+	rm -rf $(XPROP_CASE_DIR)
+	mkdir -p $(XPROP_CASE_DIR)
+	patch -s -o - rtl/rdi_regs.sv tests/cases/regs_events_no_reset.patch > $(XPROP_CASE_DIR)/rdi_regs.sv
+	readlink -f $(SIM_MODELS) $(filter-out rtl/rdi_regs.sv,$(RTL_FILES)) $(XPROP_CASE_DIR)/rdi_regs.sv \
+	  tests/xprop/xprop_tb.sv > $(XPROP_CASE_DIR)/files.f
+	! $(call simulate,xprop_tb,$(XPROP_CASE_DIR),$(XPROP_CASE_DIR)/files.f)
+	grep -q 'ctrl_rdata .* while ctrl_ack is high' $(XPROP_CASE_DIR)/sim.log
+	grep -q '^XPROP FAIL' $(XPROP_CASE_DIR)/sim.log
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of what the command
@@ -66,7 +134,7 @@ early: $(STAMPS)/early.pass
 signoff: $(FINAL_GDS) own-checks
 	signoff run $(SIGNOFF_CONFIG)
 
-own-checks: $(FINAL_GDS)
+own-checks: $(FINAL_GDS) scan-sim
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
 	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) openroad -exit scripts/check_floorplan.tcl
 	openroad -exit -no_init scripts/clock_report.tcl
@@ -74,8 +142,8 @@ own-checks: $(FINAL_GDS)
 # The continuous-integration run: the sign-off command on the sources, the flow through
 # placement with its own checks, equivalence of the placed netlist, the early sign-off run on the
 # placed design, and each own check seen to fail on its bad case.
-ci: check place floorplan-check equiv early cases
-	@echo "CI: 6 passed, 0 failed"
+ci: check place floorplan-check equiv early xprop cases
+	@echo "CI: 7 passed, 0 failed"
 
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -84,7 +152,8 @@ floorplan-check: $(PLACED)
 	CHECK_DEF=$(CURDIR)/$(PLACED) openroad -exit scripts/check_floorplan.tcl
 
 # Each own check must fail on its bad case.
-cases: $(PLACED)
+cases: $(PLACED) scan-case-swap scan-case-se xprop-case
+	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > build/case_slvt.log 2>&1
 	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > build/case_pin_side.log 2>&1
 	grep -Eq "FAIL +settings.pin_edges" build/case_pin_side.log
 
@@ -143,7 +212,7 @@ $(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl flow/fi
 
 $(ECO_DONE): $(STAMPS)/eco.sha256 | $(FINAL_DEF)
 	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(THREADS) $(call layout,flow/eco.tcl,$(@D)/eco.log)
-	touch $@
+	sha256sum $(FINAL_DEF) > $@
 
 $(STAMPS)/gds.sha256: $(ECO_DONE) scripts/stream_gds.py FORCE
 	$(call stamp,$(SYNTH_VT))
@@ -177,8 +246,6 @@ $(STAMPS)/bench.pass: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
 # EQUIVALENCE
 # The placed netlist, with its scan chains and repairs, against the RTL, with the synthesis stages
 # as hints.
-PLACED_NETLIST := build/flow/2_place.v
-
 $(PLACED_NETLIST): $(PLACED)
 
 $(STAMPS)/equiv.sha256: $(PLACED_NETLIST) $(RTL_FILES) design.json tools/flow.mk FORCE

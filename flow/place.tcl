@@ -26,8 +26,21 @@ scan_enable_tree
 global_connect
 
 # PORT BUFFERS
-# Every switching port meets a buffer, so that the block's pins see one known load and drive.
+# Every switching port meets a buffer, so that the block's pins see one known load and drive. The
+# buffers are kept from later repairs, which would otherwise take some out again.
 buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "BUF*" [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
