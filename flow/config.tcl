@@ -59,6 +59,10 @@ set site asap7sc7p5t
 set core_utilization 0.48
 set core_aspect 2.0                ;# width over height
 set core_margin 2.16
+# Frozen outline: 4,994.8 um2 of cells and 5,979.1 um2 of macros at 48% need 22,864 um2, and the
+# height steps by 2.16 um to keep rows and M4 pin tracks aligned, so the core is 211.68 x 105.84 um.
+set frozen_core_width 211.68
+set frozen_core_height 105.84
 set outline_step 2.16              ;# lcm of the 0.27 um row and the 0.048 um M4 track pitch
 set macro_halo 1.08
 set bank_channel 16.416            ;# 14 um of tapped row plus a halo on each side

@@ -26,8 +26,8 @@ proc snap_down {value step} {
 }
 
 # OUTLINE
-# The core is sized from the netlist as synthesized, before the scan swap, so that the starting
-# utilization can be checked against the netlist alone.
+# The outline was fixed at RTL freeze from the frozen netlist at 48% starting utilization and 2:1
+# (flow/config.tcl). The utilization of the netlist in hand is printed against it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,9 +39,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $outline_step) * $outline_step}]
-set core_width [expr {$core_aspect * $core_height}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -185,11 +184,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+# M8 carries the current across the bank rows to the VSS and VDD straps of M9, so its straps
+# stand every 5.4 um, and M9 takes the largest width that the M8 rules allow.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 # The M9 straps start 3.7 um into the core, so that VSS has a strap at both the west and the east
 # edge: the detection buffer at the east edge dropped 28 mV on VSS when its nearest VSS strap lay
 # 41 um away.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 3.7
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 3.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -44,64 +44,83 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement, so the RTL ties scan_out low"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["det_tdata[49]", "det_tdata[50]", "det_tdata[51]", "det_tdata[52]", "det_tdata[53]", "det_tdata[54]", "det_tdata[55]", "det_tdata[56]", "det_tdata[57]", "det_tdata[58]", "det_tdata[59]", "det_tdata[60]", "det_tdata[61]", "det_tdata[62]", "det_tdata[63]"]
+reason = "bits 63:49 of a detection beat are specified as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ctrl_addr[0]", "ctrl_addr[1]", "ctrl_wdata[16]", "ctrl_wdata[17]", "ctrl_wdata[18]", "ctrl_wdata[19]", "ctrl_wdata[20]", "ctrl_wdata[21]", "ctrl_wdata[22]", "ctrl_wdata[23]", "ctrl_wdata[24]", "ctrl_wdata[25]", "ctrl_wdata[26]", "ctrl_wdata[27]", "ctrl_wdata[28]", "ctrl_wdata[29]", "ctrl_wdata[30]", "ctrl_wdata[31]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored, and no register field lies above bit 15"
+
 # POWER AND IR DROP
 # The workload window is the processing of the full frame. The SoC feeds each rail from 16 um bumps
 # on a 50 um pitch, VDD and VSS staggered by 25 um, so the feed points lie on the M9 straps under
-# each bump: rows at y = 30 and 80 um, three points along the strap inside each 16 um pad.
+# each bump: rows at y = 30 and 80 um, three points along the strap inside each 16 um pad. VSS has
+# five bump columns and VDD four, since the 216 um die holds nine straps. Liberty gives each SRAM
+# 3.2 mW in this window, so no macro power is added.
 [power]
 workload = "test=workload"
 from_ns = "process_start_ns"
 to_ns = "process_end_ns"
 mode = "func"
 sources.VDD = [
-  ["M9", 38.86, 23.0],
-  ["M9", 38.86, 30.0],
-  ["M9", 38.86, 37.0],
-  ["M9", 38.86, 73.0],
-  ["M9", 38.86, 80.0],
-  ["M9", 38.86, 87.0],
-  ["M9", 88.86, 23.0],
-  ["M9", 88.86, 30.0],
-  ["M9", 88.86, 37.0],
-  ["M9", 88.86, 73.0],
-  ["M9", 88.86, 80.0],
-  ["M9", 88.86, 87.0],
-  ["M9", 138.86, 23.0],
-  ["M9", 138.86, 30.0],
-  ["M9", 138.86, 37.0],
-  ["M9", 138.86, 73.0],
-  ["M9", 138.86, 80.0],
-  ["M9", 138.86, 87.0],
-  ["M9", 188.86, 23.0],
-  ["M9", 188.86, 30.0],
-  ["M9", 188.86, 37.0],
-  ["M9", 188.86, 73.0],
-  ["M9", 188.86, 80.0],
-  ["M9", 188.86, 87.0],
+  ["M9", 30.66, 23.0],
+  ["M9", 30.66, 30.0],
+  ["M9", 30.66, 37.0],
+  ["M9", 30.66, 73.0],
+  ["M9", 30.66, 80.0],
+  ["M9", 30.66, 87.0],
+  ["M9", 80.66, 23.0],
+  ["M9", 80.66, 30.0],
+  ["M9", 80.66, 37.0],
+  ["M9", 80.66, 73.0],
+  ["M9", 80.66, 80.0],
+  ["M9", 80.66, 87.0],
+  ["M9", 130.66, 23.0],
+  ["M9", 130.66, 30.0],
+  ["M9", 130.66, 37.0],
+  ["M9", 130.66, 73.0],
+  ["M9", 130.66, 80.0],
+  ["M9", 130.66, 87.0],
+  ["M9", 180.66, 23.0],
+  ["M9", 180.66, 30.0],
+  ["M9", 180.66, 37.0],
+  ["M9", 180.66, 73.0],
+  ["M9", 180.66, 80.0],
+  ["M9", 180.66, 87.0],
 ]
 sources.VSS = [
-  ["M9", 13.86, 23.0],
-  ["M9", 13.86, 30.0],
-  ["M9", 13.86, 37.0],
-  ["M9", 13.86, 73.0],
-  ["M9", 13.86, 80.0],
-  ["M9", 13.86, 87.0],
-  ["M9", 63.86, 23.0],
-  ["M9", 63.86, 30.0],
-  ["M9", 63.86, 37.0],
-  ["M9", 63.86, 73.0],
-  ["M9", 63.86, 80.0],
-  ["M9", 63.86, 87.0],
-  ["M9", 113.86, 23.0],
-  ["M9", 113.86, 30.0],
-  ["M9", 113.86, 37.0],
-  ["M9", 113.86, 73.0],
-  ["M9", 113.86, 80.0],
-  ["M9", 113.86, 87.0],
-  ["M9", 163.86, 23.0],
-  ["M9", 163.86, 30.0],
-  ["M9", 163.86, 37.0],
-  ["M9", 163.86, 73.0],
-  ["M9", 163.86, 80.0],
-  ["M9", 163.86, 87.0],
+  ["M9", 5.66, 23.0],
+  ["M9", 5.66, 30.0],
+  ["M9", 5.66, 37.0],
+  ["M9", 5.66, 73.0],
+  ["M9", 5.66, 80.0],
+  ["M9", 5.66, 87.0],
+  ["M9", 55.66, 23.0],
+  ["M9", 55.66, 30.0],
+  ["M9", 55.66, 37.0],
+  ["M9", 55.66, 73.0],
+  ["M9", 55.66, 80.0],
+  ["M9", 55.66, 87.0],
+  ["M9", 105.66, 23.0],
+  ["M9", 105.66, 30.0],
+  ["M9", 105.66, 37.0],
+  ["M9", 105.66, 73.0],
+  ["M9", 105.66, 80.0],
+  ["M9", 105.66, 87.0],
+  ["M9", 155.66, 23.0],
+  ["M9", 155.66, 30.0],
+  ["M9", 155.66, 37.0],
+  ["M9", 155.66, 73.0],
+  ["M9", 155.66, 80.0],
+  ["M9", 155.66, 87.0],
+  ["M9", 205.66, 23.0],
+  ["M9", 205.66, 30.0],
+  ["M9", 205.66, 37.0],
+  ["M9", 205.66, 73.0],
+  ["M9", 205.66, 80.0],
+  ["M9", 205.66, 87.0],
 ]
