@@ -33,7 +33,7 @@ synthesize = env $(SYNTHESIS_SETTINGS) SYNTH_DIR='$(1)' SYNTH_THREADS='$(THREADS
 LAYOUT_VERSION = $(shell laypnr --version)
 
 # $(call layout,SCRIPT,LOG)
-layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+layout = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
 
 # $(call layout_checked,SCRIPT,LOG)
 # The stages through placement stop at anything that the router would otherwise drop or guess,
@@ -42,7 +42,7 @@ layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 # inputs and the scan chain heads.
 LAYOUT_CHECK_HOOK = tools/hooks/place_checks.tcl
 layout_checked = POST_PLACE_TCL=$(CURDIR)/$(LAYOUT_CHECK_HOOK) laypnr --no-guess --allow STA-9764 -exit -no_init -no_splash \
-  -threads $(THREADS) -log $(2) $(1)
+  -threads $(LAYOUT_THREADS) -log $(2) $(1)
 
 # SIMULATION
 SIMULATION_VERSION = $(shell poppy --version)
