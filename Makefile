@@ -6,6 +6,8 @@ SHELL := /bin/bash
 include tools/flow.mk
 
 THREADS ?= 4
+# The layout stages give the same result only at the same thread count, so it is pinned.
+LAYOUT_THREADS := 8
 LANES ?=
 SIGNOFF_HOME ?= /opt/signoff
 
@@ -196,7 +198,7 @@ $(STAMPS)/$(1).sha256: $(3) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl flow/checks
 
 $(4): $(STAMPS)/$(1).sha256
 	mkdir -p $$(@D)/reports
-	env $$(LAYOUT_SETTINGS) LAYOUT_THREADS=$$(THREADS) $$(call $(or $(5),layout),$(2),$$(@D)/$(1).log)
+	env $$(LAYOUT_SETTINGS) LAYOUT_THREADS=$$(LAYOUT_THREADS) $$(call $(or $(5),layout),$(2),$$(@D)/$(1).log)
 endef
 
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(NETLIST) flow/scan.tcl,$(FLOORPLAN),layout_checked))
@@ -211,7 +213,7 @@ $(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl flow/fi
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
 
 $(ECO_DONE): $(STAMPS)/eco.sha256 | $(FINAL_DEF)
-	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(THREADS) $(call layout,flow/eco.tcl,$(@D)/eco.log)
+	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(LAYOUT_THREADS) $(call layout,flow/eco.tcl,$(@D)/eco.log)
 	sha256sum $(FINAL_DEF) > $@
 
 $(STAMPS)/gds.sha256: $(ECO_DONE) scripts/stream_gds.py FORCE

@@ -1,0 +1,17 @@
+name,figure,value
+rdi,bench_frame_cycles,24736
+rdi,bench_process_end_ns,25694.3
+rdi,bench_process_start_ns,3728.71
+rdi,cell_area_um2,5952.43
+rdi,core_area_um2,22404.2
+rdi,die_area_um2,23794.6
+rdi,excepted_endpoints,452
+rdi,exceptions,14
+rdi,hold_slack_ns,0.009011
+rdi,max_delays_ns,0.889
+rdi,period_ns,0.88889
+rdi,power_mw,56.7097
+rdi,setup_slack_ns,0.030014
+rdi,synth_cells,34268
+rdi,timed_endpoints,27774
+rdi,wire_length_um,273512
