@@ -2,8 +2,11 @@ Runs
 ====
 
 Each row is one run that decided something. Timing is at SS (0.63 V, 100 C) with the func
-constraints, 5% derates and the specification's uncertainty, from the router's own estimate at the
-stage reached. Hold at placement is with ideal clocks. Area is standard cells without macros.
+constraints, 5% derates and the specification's uncertainty: from the router's own estimate at
+placement, and from the sign-off command on extracted parasitics for the routed runs. Hold at
+placement is with ideal clocks. Overflow is the global router's at the end, DRC the router's
+violations after detailed routing. Area is standard cells without macros. The sign-off figures of
+the last recorded run are in signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +41,23 @@ stage reached. Hold at placement is with ideal clocks. Area is standard cells wi
      - not run
      - 5,848 placed (52.2% with macros)
      - r02_trial_placement.rst
+   * - r03
+     - 816fea0
+     - whole sign-off run, FAIL (structure, electrical, IR drop, record)
+     - +32.4 (sign-off)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 5,990
+     - r03_first_signoff.rst
+   * - r04
+     - cae6343
+     - whole sign-off run, PASS
+     - +30.0 (sign-off)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 5,952
+     - r04_signoff_pass.rst
