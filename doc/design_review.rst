@@ -63,12 +63,12 @@ First review
      - Four banks with a channel each are wider than the western half of the core.
      - medium
      - Banks in back-to-back pairs with three shared channels, 109 um in all.
-     - floorplan run record (runs/)
+     - runs/r02_trial_placement.rst
    * - R8
      - The one-cycle loop budget was stated as 740 ps. With a scan flop at SS it is about 700 ps.
      - low
      - Budget restated. The loops still close.
-     - placement run record (runs/)
+     - runs/r02_trial_placement.rst
 
 Second review
 -------------

@@ -271,7 +271,8 @@ Status
 by its own two-flop synchronizer. Each bit is exact on its own about three fabric cycles after the
 core changes it, but during a change two bits can disagree for one read (``BUSY`` low with
 ``CAPTURE`` high, say). After ``fabric_rst_n`` rises, ``STATUS`` shows the core's state from the
-third cycle on. After both resets, ``STATUS`` reads 0x10 (``FLUSH``).
+third cycle on. While the core is in reset, ``STATUS`` shows ``CORE_RESET`` and ``FLUSH`` and
+no other core bit. After both resets, ``STATUS`` reads 0x10 (``FLUSH``).
 
 Events
 ~~~~~~
@@ -366,8 +367,8 @@ set.
 Flush
 ~~~~~
 
-``FLUSH`` is set by a core reset, by an abort and by every format error, and is cleared when the core
-accepts a start. While ``FLUSH`` is set and the core is not capturing, ``spec_tready`` is high and
+``FLUSH`` is set by a core reset, by an abort that ends a capture and by every format error, and is
+cleared when the core accepts a start. An abort that is dropped leaves it as it is. While ``FLUSH`` is set and the core is not capturing, ``spec_tready`` is high and
 every beat is discarded. This drains the rest of a source frame that a reset, an abort or a missing
 ``spec_tlast`` has cut off, so it can't be taken as the start of the next frame.
 
