@@ -60,3 +60,13 @@ shifted (SCAN PASS).
 Still estimates: the SRAMs' timing and power come from typical-only abstract views, so the slack on
 paths through them, the power and the IR drop are estimates. DRC ran on 53 of the die's 264 windows
 of 10 um, as the command draws them, with 30,950 markers in rules that stock blocks break too.
+
+Release run
+-----------
+
+``make signoff`` in a clean clone at commit 7081535 rebuilt everything from the committed files:
+synthesis, the layout stages with the ECO, the GDS, the own checks and the whole sign-off run, in
+23 minutes. It reproduced the layout of this run exactly (the same slack, power, IR drop, area and
+cell counts), the own checks passed, and the sign-off command gave SIGNOFF PASS with 29 checks
+passed, including the record check against runs/signoff.csv. The DRC check counted 36,990 markers
+in stock rules there against 30,950 here, because it draws a different set of windows.

@@ -61,3 +61,13 @@ the last recorded run are in signoff.csv.
      - 0
      - 5,952
      - r04_signoff_pass.rst
+   * - r04 release
+     - 7081535
+     - clean-checkout make signoff, PASS
+     - +30.0 (sign-off)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 5,952
+     - r04_signoff_pass.rst
