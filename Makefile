@@ -46,9 +46,9 @@ ECO_DONE := build/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: handoff scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
-all: gds bench
+all: gds bench handoff
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -128,6 +128,19 @@ xprop-case:
 	! $(call simulate,xprop_tb,$(XPROP_CASE_DIR),$(XPROP_CASE_DIR)/files.f)
 	grep -q 'ctrl_rdata .* while ctrl_ack is high' $(XPROP_CASE_DIR)/sim.log
 	grep -q '^XPROP FAIL' $(XPROP_CASE_DIR)/sim.log
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, Liberty at SS and FF, netlist, parasitics and the constraints of both modes.
+# Each timing view is written in a session of its own.
+HANDOFF_DIR := build/handoff
+
+handoff: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  env $(LAYOUT_SETTINGS) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	    $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/$$corner.log); \
+	done
+	cp $(FINAL_GDS) $(FINAL_DEF) build/flow/final.v build/flow/final.spef $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of what the command
