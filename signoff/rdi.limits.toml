@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 104000                 # ceiling: twice the planned 52,000
+cells = 52000                  # planned size; the size check allows 1.5 times
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +74,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_frame_cycles"  # 32 hypotheses within the 30 us flyback
 max = 33750
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # frozen at RTL freeze: die 216.00 x 110.16 um, 2:1 at 48%
+max = 23795
