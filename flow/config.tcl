@@ -110,3 +110,35 @@ set place_setup_margin 0
 
 # THREADS
 set_thread_count [flow_setting LAYOUT_THREADS 8]
+
+# STAGES AFTER THE TREE
+# These stages read both corners' libraries and time the modes at the corners given. The SRAM
+# views are typical and serve in each corner.
+set shift_sdc_file [flow_setting SHIFT_SDC_FILE $flow_root/constraints/rdi_shift.sdc]
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG* SDF*}
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc read_libraries {} {
+  foreach corner {slow fast} {
+    foreach lib $::lib_files($corner) {
+      read_liberty $lib
+    }
+  }
+}
+
+proc read_modes {scenes} {
+  set ::clock_tree_built 1
+  uplevel #0 [list read_sdc -mode func $::sdc_file]
+  uplevel #0 [list read_sdc -mode shift $::shift_sdc_file]
+  foreach {mode corner} $scenes {
+    define_scene ${mode}_$corner -mode $mode -liberty $::lib_files($corner)
+  }
+  uplevel #0 [list source $::platform_dir/setRC.tcl]
+}
+
+# Delay cells are freed for hold repair in front of the SRAM pins, which need 50 ps of hold at
+# every corner.
+proc use_repair_cells {} {
+  set_dont_use $::repair_dont_use
+  unset_dont_use $::hold_delay_cells
+}

@@ -4,11 +4,7 @@ set_thread_count [flow_setting LAYOUT_THREADS 4]
 # READ DESIGN
 # Libraries of both corners are read here, but the tree is built and placed against the slow
 # corner alone. The other scenes join once the tree stands.
-foreach corner {slow fast} {
-  foreach lib $lib_files($corner) {
-    read_liberty $lib
-  }
-}
+read_libraries
 read_db $results_dir/2_place.odb
 define_scene func_slow -liberty $lib_files(slow)
 read_sdc $sdc_file
@@ -19,10 +15,7 @@ flow_hook PRE_CTS_TCL
 set block [ord::get_db_block]
 
 # CELLS
-# Delay cells are freed for hold repair in front of the SRAM pins, which need 50 ps of hold at
-# every corner.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG* SDF*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+use_repair_cells
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and above, which
@@ -164,14 +157,7 @@ detailed_placement
 # CONSTRAINTS WITH THE TREE
 # Port budgets follow the mean clock arrival only once the tree is built, so the constraints are
 # read again, now for both modes.
-set ::clock_tree_built 1
-set shift_sdc_file [flow_setting SHIFT_SDC_FILE $flow_root/constraints/rdi_shift.sdc]
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
-foreach {mode corner} {func fast shift slow shift fast} {
-  define_scene ${mode}_$corner -mode $mode -liberty $lib_files($corner)
-}
-source $platform_dir/setRC.tcl
+read_modes {func fast shift slow shift fast}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

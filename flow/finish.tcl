@@ -2,26 +2,10 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count [flow_setting LAYOUT_THREADS 4]
 
 # READ DESIGN
-foreach corner {slow fast} {
-  foreach lib $lib_files($corner) {
-    read_liberty $lib
-  }
-}
+# The final reports time each mode at both corners.
+read_libraries
 read_db [flow_setting FINISH_INPUT $results_dir/4_route.odb]
-
-# MODES AND CORNERS
-# The final reports time each mode at both corners. The SRAM views are typical and serve in each
-# corner.
-set ::clock_tree_built 1
-set shift_sdc_file [flow_setting SHIFT_SDC_FILE $flow_root/constraints/rdi_shift.sdc]
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $lib_files($corner)
-  }
-}
-source $platform_dir/setRC.tcl
+read_modes {func slow func fast shift slow shift fast}
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires on M1.

@@ -2,29 +2,13 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count [flow_setting LAYOUT_THREADS 4]
 
 # READ DESIGN
-foreach corner {slow fast} {
-  foreach lib $lib_files($corner) {
-    read_liberty $lib
-  }
-}
-read_db $results_dir/3_cts.odb
-
-# MODES AND CORNERS
 # Each mode is timed at both corners, so that every repair sees setup at SS and hold at FF in
-# functional and shift mode alike. The SRAM views are typical and serve in each corner.
-set ::clock_tree_built 1
-set shift_sdc_file [flow_setting SHIFT_SDC_FILE $flow_root/constraints/rdi_shift.sdc]
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $lib_files($corner)
-  }
-}
-source $platform_dir/setRC.tcl
+# functional and shift mode alike.
+read_libraries
+read_db $results_dir/3_cts.odb
+read_modes {func slow func fast shift slow shift fast}
 set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG* SDF*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+use_repair_cells
 
 # GLOBAL ROUTE
 # Signals stay on M2 to M7. M8 and M9 carry the supply mesh alone.
