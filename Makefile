@@ -129,6 +129,41 @@ xprop-case:
 	grep -q 'ctrl_rdata .* while ctrl_ack is high' $(XPROP_CASE_DIR)/sim.log
 	grep -q '^XPROP FAIL' $(XPROP_CASE_DIR)/sim.log
 
+# IDLE AND CLOCK GATING
+# The extra bench of signoff/rdi.toml (tests/idle), with the runs that its [[extra_bench]] entry
+# lists: no lane, window or detection clock rises and the chirp store takes no read while the core
+# is idle or capturing. Built here with RDI_IDLE_STATE_CHECK, which also holds the bench's windows
+# against the frame control's phase; signoff's mutant runs flatten the RTL, so they build it without.
+.PHONY: idle-bench
+
+IDLE_TOP := rdi_idle_tb
+IDLE_DIR := build/idle
+IDLE_BENCH_FILES := tb/rdi_model_pkg.sv tests/idle/rdi_idle_tb.sv
+IDLE_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(IDLE_BENCH_FILES)
+read_extra_bench = python3 -c 'import re, sys, tomllib; t = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
+  b = [b for b in t["extra_bench"] if b["top"] == "$(IDLE_TOP)"][0]; print(eval(sys.argv[1]))'
+IDLE_RUNS := $(shell $(read_extra_bench) '" ".join($(bench_name) for args in b["plusargs"])')
+idle_plusargs = $(shell $(read_extra_bench) '{$(bench_name): args for args in b["plusargs"]}["$(1)"]')
+
+idle-bench: $(STAMPS)/idle-bench.pass
+
+$(STAMPS)/idle-bench.sha256: $(IDLE_SOURCES) $(SIGNOFF_CONFIG) design.json tools/flow.mk FORCE
+	$(call stamp,$(SIMULATION_VERSION) $(IDLE_RUNS) $(BENCH_PERIOD))
+
+$(IDLE_DIR)/obj/$(IDLE_TOP): $(STAMPS)/idle-bench.sha256
+	rm -rf $(IDLE_DIR)
+	mkdir -p $(IDLE_DIR)
+	$(call build_bench,$(IDLE_TOP),$(IDLE_DIR),-DRDI_IDLE_STATE_CHECK $(IDLE_SOURCES))
+
+$(IDLE_DIR)/%.log: $(IDLE_DIR)/obj/$(IDLE_TOP)
+	$< $(call idle_plusargs,$*) +period_ns=$(BENCH_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; false; }
+	! grep -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' $@.run
+	test "$$(grep '^BENCH ' $@.run | tail -1)" = "BENCH PASS"
+	mv $@.run $@
+
+$(STAMPS)/idle-bench.pass: $(addprefix $(IDLE_DIR)/,$(addsuffix .log,$(IDLE_RUNS)))
+	touch $@
+
 # HAND-OFF VIEWS
 # GDS, LEF abstract, Liberty at SS and FF, netlist, parasitics and the constraints of both modes.
 # Each timing view is written in a session of its own.

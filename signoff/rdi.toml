@@ -44,6 +44,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement, so the RTL ties scan_out low"
 
+# An extra bench of the RTL (tests/idle): no lane, window or detection clock rises and the chirp
+# store takes no read while the core is idle or capturing. It counts for coverage and mutants, and
+# not at a release, where the design's own bench alone binds.
+[[extra_bench]]
+top = "rdi_idle_tb"
+files = ["tb/rdi_model_pkg.sv", "tests/idle/rdi_idle_tb.sv"]
+plusargs = ["+test=frames", "+test=interrupts"]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
