@@ -134,7 +134,7 @@ xprop-case:
 # lists: no lane, window or detection clock rises and the chirp store takes no read while the core
 # is idle or capturing. Built here with RDI_IDLE_STATE_CHECK, which also holds the bench's windows
 # against the frame control's phase; signoff's mutant runs flatten the RTL, so they build it without.
-.PHONY: idle-bench
+.PHONY: idle-bench idle-case-lane idle-case-store
 
 IDLE_TOP := rdi_idle_tb
 IDLE_DIR := build/idle
@@ -163,6 +163,27 @@ $(IDLE_DIR)/%.log: $(IDLE_DIR)/obj/$(IDLE_TOP)
 
 $(STAMPS)/idle-bench.pass: $(addprefix $(IDLE_DIR)/,$(addsuffix .log,$(IDLE_RUNS)))
 	touch $@
+
+# Each bad case is a patched copy of one RTL file in build/, never in rtl/. The bench, built as
+# signoff builds it, must fail with the message of its check.
+IDLE_CASE_DIR := build/idle-case
+
+# $(call idle_case,NAME,RTL_FILE,PATCH,MESSAGE)
+define idle_case
+rm -rf $(IDLE_CASE_DIR)/$(1)
+mkdir -p $(IDLE_CASE_DIR)/$(1)
+patch -s -o - $(2) $(3) > $(IDLE_CASE_DIR)/$(1)/$(notdir $(2))
+$(call build_bench,$(IDLE_TOP),$(IDLE_CASE_DIR)/$(1),$(SIM_MODELS) $(patsubst $(2),$(IDLE_CASE_DIR)/$(1)/$(notdir $(2)),$(RTL_FILES)) $(IDLE_BENCH_FILES)) > /dev/null
+! $(IDLE_CASE_DIR)/$(1)/obj/$(IDLE_TOP) +test=frames +period_ns=$(BENCH_PERIOD) > $(IDLE_CASE_DIR)/$(1)/sim.log 2>&1
+grep -q '$(4)' $(IDLE_CASE_DIR)/$(1)/sim.log
+grep -q '%Error: .*Assertion failed' $(IDLE_CASE_DIR)/$(1)/sim.log
+endef
+
+idle-case-lane:
+	$(call idle_case,lane,rtl/rdi_engine.sv,tests/cases/lane_clock_on.patch,^BENCH FAIL frames: lane clock u_engine\.g_lane\[5\]\.u_gate\.u_icg rose while the core is idle)
+
+idle-case-store:
+	$(call idle_case,store,rtl/rdi_sequencer.sv,tests/cases/sequencer_runs_on.patch,^BENCH FAIL frames: chirp store read: u_engine\.u_store\.g_bank\[[0-7]\]\.u_bank\.u_ram .* while the core is idle)
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, Liberty at SS and FF, netlist, parasitics and the constraints of both modes.
@@ -202,7 +223,7 @@ floorplan-check: $(PLACED)
 	CHECK_DEF=$(CURDIR)/$(PLACED) openroad -exit scripts/check_floorplan.tcl
 
 # Each own check must fail on its bad case.
-cases: $(PLACED) scan-case-swap scan-case-se xprop-case
+cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store
 	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > build/case_slvt.log 2>&1
 	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > build/case_pin_side.log 2>&1
 	grep -Eq "FAIL +settings.pin_edges" build/case_pin_side.log
