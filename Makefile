@@ -46,7 +46,7 @@ ECO_DONE := build/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: handoff scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: unit-table unit-map-case handoff scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench handoff
 
@@ -129,6 +129,28 @@ xprop-case:
 	grep -q 'ctrl_rdata .* while ctrl_ack is high' $(XPROP_CASE_DIR)/sim.log
 	grep -q '^XPROP FAIL' $(XPROP_CASE_DIR)/sim.log
 
+# UNITS
+# Cells and area by unit of the synthesized netlist. The input may come from another build, for
+# example UNIT_NETLIST=/path/to/build/synth/rdi.v.
+UNIT_DIR := build/units
+UNIT_NETLIST ?= $(NETLIST)
+UNIT_LIBS = --cell-libs '$(strip $(CELL_LIBS))' --macro-libs '$(MACRO_LIBS)'
+
+unit-table: $(UNIT_NETLIST)
+	$(PYTHON) scripts/unit_map.py $(UNIT_LIBS) --netlist $< --summary $(dir $<)summary.txt \
+	  --out $(UNIT_DIR)/synth.txt
+
+# The unit table must fail on a cell without a Liberty area, on an instance named twice, which
+# leaves the totals short, and on pins connected by position.
+unit-map-case:
+	mkdir -p $(UNIT_DIR)
+	! $(PYTHON) scripts/unit_map.py $(UNIT_LIBS) --netlist tests/cases/unit_map_no_area.v > $(UNIT_DIR)/case_no_area.log 2>&1
+	grep -q '^UNIT MAP FAIL: no Liberty area for cell NAND2xp5_ASAP7_75t_Q' $(UNIT_DIR)/case_no_area.log
+	! $(PYTHON) scripts/unit_map.py $(UNIT_LIBS) --netlist tests/cases/unit_map_twice.v > $(UNIT_DIR)/case_twice.log 2>&1
+	grep -q '^UNIT MAP FAIL: the table holds 3 cells .* the netlist 4 cells' $(UNIT_DIR)/case_twice.log
+	! $(PYTHON) scripts/unit_map.py $(UNIT_LIBS) --netlist tests/cases/unit_map_positional.v > $(UNIT_DIR)/case_positional.log 2>&1
+	grep -q '^UNIT MAP FAIL: .* connects pins by position' $(UNIT_DIR)/case_positional.log
+
 # HAND-OFF VIEWS
 # GDS, LEF abstract, Liberty at SS and FF, netlist, parasitics and the constraints of both modes.
 # Each timing view is written in a session of its own.
@@ -167,7 +189,7 @@ floorplan-check: $(PLACED)
 	CHECK_DEF=$(CURDIR)/$(PLACED) openroad -exit scripts/check_floorplan.tcl
 
 # Each own check must fail on its bad case.
-cases: $(PLACED) scan-case-swap scan-case-se xprop-case
+cases: $(PLACED) scan-case-swap scan-case-se xprop-case unit-map-case
 	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > build/case_slvt.log 2>&1
 	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > build/case_pin_side.log 2>&1
 	grep -Eq "FAIL +settings.pin_edges" build/case_pin_side.log
