@@ -46,7 +46,7 @@ ECO_DONE := build/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: unit-table unit-map-case handoff scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: unit-table unit-picture unit-map-case handoff scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench handoff
 
@@ -130,15 +130,23 @@ xprop-case:
 	grep -q '^XPROP FAIL' $(XPROP_CASE_DIR)/sim.log
 
 # UNITS
-# Cells and area by unit of the synthesized netlist. The input may come from another build, for
-# example UNIT_NETLIST=/path/to/build/synth/rdi.v.
+# Cells and area by unit of the synthesized netlist, and the final layout drawn by the same units.
+# The inputs may come from another build, for example UNIT_NETLIST=/path/to/build/synth/rdi.v.
 UNIT_DIR := build/units
 UNIT_NETLIST ?= $(NETLIST)
+UNIT_DEF ?= $(FINAL_DEF)
+UNIT_LAYOUT_NETLIST ?= $(FINAL_NETLIST)
+UNIT_LEFS = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 UNIT_LIBS = --cell-libs '$(strip $(CELL_LIBS))' --macro-libs '$(MACRO_LIBS)'
 
 unit-table: $(UNIT_NETLIST)
 	$(PYTHON) scripts/unit_map.py $(UNIT_LIBS) --netlist $< --summary $(dir $<)summary.txt \
 	  --out $(UNIT_DIR)/synth.txt
+
+unit-picture: $(UNIT_DEF) $(UNIT_LAYOUT_NETLIST)
+	$(PYTHON) scripts/unit_picture.py $(UNIT_LIBS) --lefs '$(strip $(UNIT_LEFS))' --def $(UNIT_DEF) \
+	  --netlist $(UNIT_LAYOUT_NETLIST) --image runs/units.png --out $(UNIT_DIR)/layout.txt
 
 # The unit table must fail on a cell without a Liberty area, on an instance named twice, which
 # leaves the totals short, and on pins connected by position.
