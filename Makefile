@@ -46,7 +46,7 @@ ECO_DONE := build/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: unit-table unit-picture unit-map-case handoff scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench handoff
 
@@ -215,6 +215,23 @@ unit-map-case:
 	! $(PYTHON) scripts/unit_map.py $(UNIT_LIBS) --netlist tests/cases/unit_map_positional.v > $(UNIT_DIR)/case_positional.log 2>&1
 	grep -q '^UNIT MAP FAIL: .* connects pins by position' $(UNIT_DIR)/case_positional.log
 
+# SCAN ENABLE
+# The worst paths from scan_en to the scan flops' SE pins and the clock gates' test enables in
+# shift mode, setup at SS and hold at FF. With the enable held by case analysis the report must
+# find every enable pin untimed.
+SCAN_ENABLE_CASE_DIR := build/scan-enable-case
+
+scan-enable-report: $(ECO_DONE)
+	openroad -exit -no_init -no_splash scripts/scan_enable_report.tcl
+
+scan-enable-case: $(ECO_DONE)
+	rm -rf $(SCAN_ENABLE_CASE_DIR)
+	mkdir -p $(SCAN_ENABLE_CASE_DIR)
+	cat $(SHIFT_SDC) tests/cases/scan_en_held.sdc > $(SCAN_ENABLE_CASE_DIR)/shift.sdc
+	! SHIFT_SDC_FILE=$(CURDIR)/$(SCAN_ENABLE_CASE_DIR)/shift.sdc SCAN_ENABLE_REPORT=$(CURDIR)/$(SCAN_ENABLE_CASE_DIR)/report.txt \
+	  openroad -exit -no_init -no_splash scripts/scan_enable_report.tcl > $(SCAN_ENABLE_CASE_DIR)/run.log 2>&1
+	grep -q '^FAIL slow: 6506 enable pins untimed' $(SCAN_ENABLE_CASE_DIR)/report.txt
+
 # HAND-OFF VIEWS
 # GDS, LEF abstract, Liberty at SS and FF, netlist, parasitics and the constraints of both modes.
 # Each timing view is written in a session of its own.
@@ -235,7 +252,7 @@ handoff: $(FINAL_GDS)
 signoff: $(FINAL_GDS) own-checks
 	signoff run $(SIGNOFF_CONFIG)
 
-own-checks: $(FINAL_GDS) scan-sim
+own-checks: $(FINAL_GDS) scan-sim scan-enable-report
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
 	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) openroad -exit scripts/check_floorplan.tcl
 	openroad -exit -no_init scripts/clock_report.tcl
@@ -244,7 +261,7 @@ own-checks: $(FINAL_GDS) scan-sim
 # placement with its own checks, equivalence of the placed netlist, the early sign-off run on the
 # placed design, and each own check seen to fail on its bad case.
 ci: check place floorplan-check equiv early xprop cases
-	@echo "CI: 7 passed, 0 failed"
+	@echo "CI targets made: $^"
 
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -253,7 +270,7 @@ floorplan-check: $(PLACED)
 	CHECK_DEF=$(CURDIR)/$(PLACED) openroad -exit scripts/check_floorplan.tcl
 
 # Each own check must fail on its bad case.
-cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case
+cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case scan-enable-case
 	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > build/case_slvt.log 2>&1
 	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > build/case_pin_side.log 2>&1
 	grep -Eq "FAIL +settings.pin_edges" build/case_pin_side.log

@@ -14,10 +14,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# MODE
-# Scan shift is on, which also opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -56,10 +52,12 @@ set_input_delay {*}$fabric_ports -min 0 $fabric_inputs
 set_output_delay {*}$fabric_ports -max 4000 $fabric_outputs
 set_output_delay {*}$fabric_ports -min 0 $fabric_outputs
 
+# SCAN ENABLE
+# scan_en is timed like any input here, so its tree to every SE and clock-gate TE pin is checked.
+# It has the shift budget against each clock.
+set_input_delay {*}$fabric_ports -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_ports -min 0 -add_delay [get_ports scan_en]
+
 # CLOCK CROSSINGS
-# Each chain stays in one clock domain, so no shift path crosses. The functional crossings keep
-# the bound of functional mode: one core period and no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# In shift and capture both clock ports are driven from the tester's one scan clock, so the two
+# clocks are timed together and paths between them get ordinary setup and hold checks.

@@ -172,18 +172,7 @@ set cts_setup_margin 10            ;# ps, for the wires to come
 set cts_hold_margin 10             ;# ps, against extraction after routing
 flow_hook PRE_REPAIR_TIMING_TCL
 
-# The scan enable is held constant in both modes, so the repair would leave its buffer tree
-# alone, while sign-off still holds its slew to Liberty's limit. Its case analysis is lifted
-# while the electrical limits are repaired.
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports scan_en]
-}
 repair_design
-foreach {mode value} {func 0 shift 1} {
-  set_mode $mode
-  set_case_analysis $value [get_ports scan_en]
-}
 
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
