@@ -1,26 +1,8 @@
 `timescale 1ns/1ps
-// Extra bench of the RTL: clock gating and a still chirp store while the core is idle or capturing.
-//
-// The plan makes clock gating mandatory ("Lanes are clock-gated outside processing") and the power
-// figure rests on it, but nothing at the ports shows a gated clock that keeps running or a store
-// that keeps being read. This bench watches the kit cells that every form of the RTL keeps as
-// instances: each clock gate (ICGx2_ASAP7_75t_L) and each chirp-store bank (fakeram_256x64) gets a
-// probe by bind. Signoff's mutant runs flatten the RTL and rename all of its nets, so a name such as
-// dut.u_frame.phase exists only in the RTL build. The core's phase is therefore taken from the
-// bench's own ports, in two windows:
-//
-//   quiet  the core is idle or capturing: from the tenth core edge after a core reset ends, and from
-//          eight core cycles after the last detection beat of a frame is taken, up to the cycle
-//          that takes the last spectrum beat of the next capture, or up to an abort.
-//   idle   the core is idle: as quiet, but it ends when the bench asks for a START.
-//
-// While quiet, no lane, window or detection clock may rise, and no bank may be read (chip enable
-// without write enable). While idle, the capture clock may not rise either, and no bank may be
-// enabled at all. Each check prints BENCH FAIL and raises $error, which ends the run.
-//
-// With +define+RDI_IDLE_STATE_CHECK (make idle-bench builds so) the bench also holds both windows
-// against the frame control's phase (u_frame.phase IDLE or CAPTURE, u_frame.rst low), which only
-// the RTL build has.
+// Probes by bind on the kit's clock gates and chirp-store banks, since the mutant builds flatten the
+// RTL and keep only kit cells and macros as instances. The idle and capture windows are therefore
+// taken from the ports. RDI_IDLE_STATE_CHECK also compares them with u_frame.phase, which only the
+// RTL build has.
 
 package rdi_idle_pkg;
   typedef enum int {
