@@ -35,6 +35,10 @@ LAYOUT_VERSION = $(shell laypnr --version)
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
 
+# $(call layout_session,SCRIPT,LOG)
+# A session that only reads a finished layout, such as a timing report, at the shared thread count.
+layout_session = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
 # $(call layout_checked,SCRIPT,LOG)
 # The stages through placement stop at anything that the router would otherwise drop or guess,
 # such as a constraint that matches nothing, and end with the checks that the hook names. Untimed
