@@ -131,16 +131,23 @@ xprop-case:
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, Liberty at SS and FF, netlist, parasitics and the constraints of both modes.
-# Each timing view is written in a session of its own.
+# Each session reads one corner. A mode's constraints are resolved at SS and then at FF, where the
+# file is completed, and each timing view is written from the functional constraints as its
+# corner's session applied them.
 HANDOFF_DIR := build/handoff
 
 handoff: $(FINAL_GDS)
+	rm -rf $(HANDOFF_DIR)/sdc
 	mkdir -p $(HANDOFF_DIR)
 	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    env $(LAYOUT_SETTINGS) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	      $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$${mode}_$$corner.log); \
+	  done; \
 	  env $(LAYOUT_SETTINGS) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
 	    $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/$$corner.log); \
 	done
-	cp $(FINAL_GDS) $(FINAL_DEF) build/flow/final.v build/flow/final.spef $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	cp $(FINAL_GDS) $(FINAL_DEF) build/flow/final.v build/flow/final.spef $(HANDOFF_DIR)/
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of what the command
