@@ -46,7 +46,7 @@ ECO_DONE := build/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: handoff scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: handoff handoff-views scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench handoff
 
@@ -135,6 +135,7 @@ xprop-case:
 # file is completed, and each timing view is written from the functional constraints as its
 # corner's session applied them.
 HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS := rdi.lef rdi_slow.lib rdi_fast.lib rdi_func.sdc rdi_shift.sdc
 
 handoff: $(FINAL_GDS)
 	rm -rf $(HANDOFF_DIR)/sdc
@@ -148,6 +149,11 @@ handoff: $(FINAL_GDS)
 	    $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/$$corner.log); \
 	done
 	cp $(FINAL_GDS) $(FINAL_DEF) build/flow/final.v build/flow/final.spef $(HANDOFF_DIR)/
+
+# The committed views in handoff/ are copies of the built ones. After a layout change they are
+# written again by this target and committed.
+handoff-views: handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of what the command

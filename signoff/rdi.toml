@@ -44,6 +44,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement, so the RTL ties scan_out low"
 
+# HAND-OFF VIEWS
+# Committed copies of the views that 'make handoff' writes; 'make handoff-views' renews them.
+[[rebuilt]]
+committed = "handoff/rdi.lef"
+built = "build/handoff/rdi.lef"
+
+[[rebuilt]]
+committed = "handoff/rdi_slow.lib"
+built = "build/handoff/rdi_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/rdi_fast.lib"
+built = "build/handoff/rdi_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/rdi_func.sdc"
+built = "build/handoff/rdi_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/rdi_shift.sdc"
+built = "build/handoff/rdi_shift.sdc"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
