@@ -46,7 +46,7 @@ ECO_DONE := build/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: handoff handoff-views scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench handoff
 
@@ -155,6 +155,37 @@ handoff: $(FINAL_GDS)
 handoff-views: handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
 
+# READ-BACK OF THE HAND-OFF VIEWS
+# The block's own port timing comes from the final layout in the layout tool, one mode and corner
+# a session. The committed views are then read as an integrator reads them, with the hand-off
+# constraints alone, and compared with it (scripts/check_handoff.tcl).
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_BLOCK_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_CHECK_DIR)/block_$(mode)_$(corner).txt))
+
+$(HANDOFF_CHECK_DIR)/block_%.txt: $(ECO_DONE) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl scripts/check_handoff.tcl
+	mkdir -p $(@D)
+	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(THREADS) CHECK_SCENE='block $(subst _, ,$*)' \
+	  HANDOFF_CHECK_DIR=$(CURDIR)/$(@D) $(call layout_session,scripts/check_handoff.tcl,$(@D)/block_$*.log)
+
+handoff-check: $(HANDOFF_BLOCK_TIMING)
+	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(THREADS) HANDOFF_CHECK_DIR=$(CURDIR)/$(HANDOFF_CHECK_DIR) \
+	  openroad -exit -no_init -no_splash scripts/check_handoff.tcl
+
+# A copy of the views with a pin off its edge and a hold arc dropped must fail the read-back.
+HANDOFF_CASE_DIR := build/handoff-case
+
+handoff-case: $(HANDOFF_BLOCK_TIMING)
+	rm -rf $(HANDOFF_CASE_DIR)
+	mkdir -p $(HANDOFF_CASE_DIR)/check
+	$(PYTHON) tests/cases/handoff_view_edits.py handoff $(HANDOFF_CASE_DIR)
+	cp $(HANDOFF_BLOCK_TIMING) $(HANDOFF_CASE_DIR)/check/
+	! env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(THREADS) HANDOFF_VIEWS=$(CURDIR)/$(HANDOFF_CASE_DIR) \
+	  HANDOFF_CHECK_DIR=$(CURDIR)/$(HANDOFF_CASE_DIR)/check \
+	  openroad -exit -no_init -no_splash scripts/check_handoff.tcl > $(HANDOFF_CASE_DIR)/check.log 2>&1
+	grep -q '^FAIL abstract: det_tvalid on west M4, specified east M4$$' $(HANDOFF_CASE_DIR)/check.log
+	grep -q '^FAIL func hold: no arc of the view times spec_tvalid ' $(HANDOFF_CASE_DIR)/check.log
+	grep -q '^HANDOFF CHECK FAIL' $(HANDOFF_CASE_DIR)/check.log
+
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of what the command
 # does not measure: SLVT share, floorplan and pin edges of the final layout, and the clock trees'
@@ -180,7 +211,7 @@ floorplan-check: $(PLACED)
 	CHECK_DEF=$(CURDIR)/$(PLACED) openroad -exit scripts/check_floorplan.tcl
 
 # Each own check must fail on its bad case.
-cases: $(PLACED) scan-case-swap scan-case-se xprop-case
+cases: $(PLACED) scan-case-swap scan-case-se xprop-case handoff-case
 	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > build/case_slvt.log 2>&1
 	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > build/case_pin_side.log 2>&1
 	grep -Eq "FAIL +settings.pin_edges" build/case_pin_side.log
