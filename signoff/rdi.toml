@@ -52,6 +52,28 @@ top = "rdi_idle_tb"
 files = ["tb/rdi_model_pkg.sv", "tests/idle/rdi_idle_tb.sv"]
 plusargs = ["+test=frames", "+test=interrupts"]
 
+# HAND-OFF VIEWS
+# Committed copies of the views that 'make handoff' writes; 'make handoff-views' renews them.
+[[rebuilt]]
+committed = "handoff/rdi.lef"
+built = "build/handoff/rdi.lef"
+
+[[rebuilt]]
+committed = "handoff/rdi_slow.lib"
+built = "build/handoff/rdi_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/rdi_fast.lib"
+built = "build/handoff/rdi_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/rdi_func.sdc"
+built = "build/handoff/rdi_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/rdi_shift.sdc"
+built = "build/handoff/rdi_shift.sdc"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
