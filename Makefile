@@ -46,7 +46,7 @@ ECO_DONE := build/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench handoff
 
@@ -232,6 +232,12 @@ scan-enable-case: $(ECO_DONE)
 	  openroad -exit -no_init -no_splash scripts/scan_enable_report.tcl > $(SCAN_ENABLE_CASE_DIR)/run.log 2>&1
 	grep -q '^FAIL slow: 6506 enable pins untimed' $(SCAN_ENABLE_CASE_DIR)/report.txt
 
+# SRAM PATHS
+# The worst paths that start or end at an SRAM, apart from the rest, in each mode: setup at SS and
+# hold at FF. The SRAMs' views are typical only, so their figures are estimates.
+sram-slack: $(ECO_DONE)
+	openroad -exit -no_init -no_splash scripts/sram_slack.tcl
+
 # HAND-OFF VIEWS
 # GDS, LEF abstract, Liberty at SS and FF, netlist, parasitics and the constraints of both modes.
 # Each session reads one corner. A mode's constraints are resolved at SS and then at FF, where the
@@ -296,7 +302,7 @@ handoff-case: $(HANDOFF_BLOCK_TIMING)
 signoff: $(FINAL_GDS) own-checks
 	signoff run $(SIGNOFF_CONFIG)
 
-own-checks: $(FINAL_GDS) scan-sim scan-enable-report
+own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
 	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) openroad -exit scripts/check_floorplan.tcl
 	openroad -exit -no_init scripts/clock_report.tcl
