@@ -290,3 +290,11 @@ The figures below were not checked or are weak:
   rebuilt from a changed flow, and ``make unit-picture`` must be rerun on it.
 - ``make unit-map-case`` was run on its own. The whole ``make cases`` target needs the placed design
   and was not run with it.
+
+Redrawn on the final layout
+---------------------------
+
+runs/units.png was drawn again from the final layout of commit a62b393 (runs/r07_scan_enable.rst),
+in which shift mode times ``scan_en``. The placement stage is unchanged there, and only the tree
+and the repairs differ: 39,689 standard cells, and each unit's share of cells in its planned region
+within 0.3 points of the table above. The landing verdicts are the same.
