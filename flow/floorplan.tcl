@@ -187,9 +187,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 # M8 carries the current across the bank rows to the VSS and VDD straps of M9, so its straps
 # stand every 5.4 um, and M9 takes the largest width that the M8 rules allow.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
-# The M9 straps start 3.7 um into the core, so that VSS has a strap at both the west and the east
-# edge: the detection buffer at the east edge dropped 28 mV on VSS when its nearest VSS strap lay
-# 41 um away.
+# The first M9 strap is centred 3.5 um into the core, so that VSS has a strap at both the west and
+# the east edge: the detection buffer at the east edge dropped 28 mV on VSS when its nearest VSS
+# strap lay 41 um away.
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 3.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
