@@ -309,7 +309,8 @@ own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack
 
 # The continuous-integration run: the sign-off command on the sources, the flow through
 # placement with its own checks, equivalence of the placed netlist, the early sign-off run on the
-# placed design, and each own check seen to fail on its bad case.
+# placed design, and each own check seen to fail on its bad case. The cases of the scan enable
+# report and the hand-off read-back take the flow on to the final layout.
 ci: check place floorplan-check equiv early xprop cases
 	@echo "CI targets made: $^"
 

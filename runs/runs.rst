@@ -71,3 +71,53 @@ the last recorded run are in signoff.csv.
      - 0
      - 5,952
      - r04_signoff_pass.rst
+   * - r05
+     - 79c21e1
+     - extra bench of the RTL, sign-off bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r05_idle_checks.rst
+   * - r06
+     - 2eeb9b4, 64c3579
+     - cells by unit, synthesized netlist and final layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,995 synthesized
+     - r06_units.rst
+   * - r07
+     - a62b393
+     - final layout, sign-off timing checks, scan enable timed in shift
+     - +32.5 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 5,960
+     - r07_scan_enable.rst
+   * - r09
+     - 65946c2
+     - hand-off views read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r09_handoff_readback.rst
+   * - r08
+     - 9ab0937
+     - whole sign-off run, PASS, recorded
+     - +32.5 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 5,960
+     - r08_closure_signoff.rst

@@ -2,16 +2,16 @@ name,figure,value
 rdi,bench_frame_cycles,24736
 rdi,bench_process_end_ns,25694.3
 rdi,bench_process_start_ns,3728.71
-rdi,cell_area_um2,5952.43
+rdi,cell_area_um2,5959.88
 rdi,core_area_um2,22404.2
 rdi,die_area_um2,23794.6
-rdi,excepted_endpoints,452
-rdi,exceptions,14
-rdi,hold_slack_ns,0.009011
+rdi,excepted_endpoints,236
+rdi,exceptions,9
+rdi,hold_slack_ns,0.008741
 rdi,max_delays_ns,0.889
 rdi,period_ns,0.88889
-rdi,power_mw,56.7097
-rdi,setup_slack_ns,0.030014
+rdi,power_mw,56.7022
+rdi,setup_slack_ns,0.032536
 rdi,synth_cells,34268
-rdi,timed_endpoints,27774
-rdi,wire_length_um,273512
+rdi,timed_endpoints,34280
+rdi,wire_length_um,273522
