@@ -33,12 +33,15 @@ commit 9ab0937 after the tool settings changed, with the byte-equal final DEF (s
    * - Timed endpoints
      - 27,774
      - 34,280
-   * - Clock arrival at SS, core and fabric (mean)
-     - 226 ps, 159 ps
-     - 226.5 ps, 159.3 ps
-   * - Clock skew, port registers off the mean, clock slew
-     - 26 ps, 15.6 ps, 27.6 ps
-     - 23.7 ps, 18.2 ps (shift), 27.6 ps
+   * - Core clock, mean insertion at SS, skew
+     - 224.6 ps, 24.1 ps
+     - 226.5 ps, 23.7 ps
+   * - Port registers from the mean arrival
+     - 15.6 ps
+     - 7.3 ps in func, 18.2 ps in shift (every register of a shift port path)
+   * - Clock slew at TT
+     - not recorded
+     - 27.6 ps
    * - IR drop VDD, VSS (estimate)
      - 1.81%, 1.34%
      - 1.81% (12.7 mV), 1.33% (9.3 mV)
