@@ -296,10 +296,11 @@ handoff-case: $(HANDOFF_BLOCK_TIMING)
 	grep -q '^HANDOFF CHECK FAIL' $(HANDOFF_CASE_DIR)/check.log
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, then the project's own checks of what the command
-# does not measure: SLVT share, floorplan and pin edges of the final layout, and the clock trees'
-# insertion, skew, port registers and slew.
-signoff: $(FINAL_GDS) own-checks
+# The project's own checks of what the command does not measure (SLVT share, floorplan and pin
+# edges of the final layout, the clock trees' insertion, skew, port registers and slew, the scan
+# shift, and the reports of the scan enable and the SRAM paths), then the whole sign-off run on the
+# final layout and the hand-off views, which its rebuilt check compares with the committed ones.
+signoff: $(FINAL_GDS) own-checks handoff
 	signoff run $(SIGNOFF_CONFIG)
 
 own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack
