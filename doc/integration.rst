@@ -1,0 +1,448 @@
+Tambov-RDI integration
+======================
+
+Tambov-RDI is one flat ASAP7 block, ``rdi``, with a die of 216.00 x 110.16 um, eight chirp-store
+SRAMs, a detection-buffer SRAM and two asynchronous clocks. The SoC carries four instances of it and
+builds them in from the hand-off views below. Ports, registers and their behaviour are given in
+doc/interface.rst, and the floorplan and power grid are derived in doc/plan.rst. Each figure here
+names the run record that holds it.
+
+Hand-off views
+--------------
+
+The five views in handoff/ are committed. ``make handoff`` writes them again into build/handoff from
+the final layout, together with the GDS, netlist, DEF and parasitics, which are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Format
+     - Corner or mode
+     - Kept
+     - Written by
+   * - handoff/rdi.lef
+     - LEF abstract, 487 signal pins, VDD and VSS on M9
+     - all
+     - committed
+     - flow/handoff.tcl, SS session
+   * - handoff/rdi_slow.lib, handoff/rdi_fast.lib
+     - Liberty timing views
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - committed
+     - flow/handoff.tcl
+   * - handoff/rdi_func.sdc, handoff/rdi_shift.sdc
+     - SDC with plain port delays
+     - func and shift, ``-max`` at SS, ``-min`` at FF
+     - committed
+     - flow/handoff_sdc.tcl from constraints/
+   * - build/handoff/final.gds, final.v, final.def, final.spef
+     - GDS, netlist, DEF, parasitics
+     - one RC rule set for all corners
+     - built
+     - scripts/stream_gds.py (GDS), flow/eco.tcl
+
+Each view begins with a line that names its generator. The committed views are those of the layout
+of runs/r08_closure_signoff.rst, which the release run rebuilt (runs/r10_release.rst).
+
+Clocks, resets and modes
+------------------------
+
+Both clocks enter on the west edge. In functional mode they come from separate sources and are
+asynchronous to each other. Every crossing inside the block ends in a two-flop synchronizer or in
+data held stable under a synchronized request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode
+     - Period
+     - Uncertainty (setup, hold)
+     - Reset, minimum length
+   * - ``core_clk``
+     - ``core_clk``
+     - func
+     - 888.89 ps (1.125 GHz)
+     - 27 ps, 10 ps
+     - ``core_rst_n``, 16 cycles
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - func
+     - 1666.67 ps (600 MHz)
+     - 50 ps, 10 ps
+     - ``fabric_rst_n``, 16 cycles
+   * - scan clock
+     - both ports, from the tester's one scan clock
+     - shift and capture
+     - 10 ns (100 MHz)
+     - 50 ps, 10 ps
+     -
+
+Each reset is active low and is sampled by a two-flop synchronizer in its own domain, and its
+minimum length counts cycles of that domain's clock with the clock running. Assertion and release
+take effect at the second or third clock edge after the pin changes, and the logic leaves reset at
+the fourth or fifth edge after the pin rises. The resets may be applied together, in any order and
+overlap.
+
+Software starts frames in this order:
+
+1. Assert both resets for their minimum length with the clocks running, then release them.
+2. Wait until ``STATUS`` reads 0x10, which is ``FLUSH`` alone. A register request made in the first
+   cycle after ``fabric_rst_n`` rises is held and acknowledged at most six cycles later.
+3. Write ``HYP_COUNT``, ``SHIFT_BASE``, ``SHIFT_STEP``, ``PHASE_BASE``, ``PHASE_STEP`` and
+   ``IRQ_ENABLE``. A configuration that breaks the start rule of doc/interface.rst is refused.
+4. With the spectrum source idle, write ``START`` to ``COMMAND``. ``STARTED`` shows that the core
+   took it, and ``REFUSED`` or ``DROPPED`` that it did not.
+5. Let the source send the frame once ``STARTED`` is set. Beats sent earlier fall under ``FLUSH``
+   and are discarded.
+6. Write the next start after ``FRAME_DONE``. A start while the core is busy is dropped. After a
+   format error, an abort or a core reset, wait until the source is known to be idle.
+
+In functional mode ``scan_en`` must be held at 0 and ``scan_in`` is not read. During shift
+``scan_en`` is 1, and both clock ports must be driven from the tester's one scan clock through shift
+and capture. The shift constraints time the two clocks together, so the paths between the domains
+are checked with both port edges at the same instant. At FF the hold slack of those paths is
+47.1 ps from ``core_clk`` to ``fabric_clk`` and 31.2 ps from ``fabric_clk`` to ``core_clk`` (the
+latter from ``scan_en`` timed against ``fabric_clk``) on the layout of runs/r08_closure_signoff.rst.
+In test mode the top must therefore bring the two clock pins of each instance within 31 ps of each
+other, less its own hold margin.
+
+Pin map
+-------
+
+Pins lie on M4 on the west and east edges and on M5 on the north and south edges. Positions are pin
+centres in um from the block's lower-left corner, as in handoff/rdi.lef.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Edge
+     - Layer
+     - Position
+   * - ``spec_*``, ``ctrl_*``, ``scan_in``, ``scan_out``, ``scan_en``
+     - west
+     - M4
+     - along the whole edge, y 0.78 to 109.36
+   * - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
+     - west
+     - M4
+     - y 44.652, 45.804, 58.668 and 0.972
+   * - ``det_*``
+     - east
+     - M4
+     - y 35.24 to 59.82, beside the detection buffer
+   * - ``pcw_in_data``, ``pcw_in_side``
+     - north
+     - M5
+     - middle third of the edge (x 72 to 144), used from x 104.940 to 127.212
+   * - ``pcw_out_data``, ``pcw_out_side``
+     - south
+     - M5
+     - the x of the ``pcw_in_`` bit of the same name and index
+
+The pin placer puts the 144 ``pcw_in_`` pins on M5 tracks of 0.048 um in the middle third of the
+north edge. The floorplan script ties each ``pcw_out_`` pin to its input as a mirrored pair, so
+``pcw_out_data[i]`` leaves the south edge at the x where ``pcw_in_data[i]`` enters the north edge,
+and the same holds for the sideband. The bus has no fixed pitch and no bit order. Neighbouring pins
+are 0.096 to 0.672 um apart (2 to 14 tracks), and the sideband bits lie among the data bits. The LEF
+is the only statement of the order, and the rules for abutment follow from it:
+
+- Two instances stacked north and south with the same x origin and the same orientation abut bit
+  for bit, with the southern instance's ``pcw_in_`` pins under the northern one's ``pcw_out_`` pins.
+- A mirrored instance does not line up. MY moves the bus to x 88.788 to 111.060, and MX puts the
+  inputs on the south edge.
+- A northern neighbour that is not an ``rdi`` instance, and the memory interconnect to the south,
+  must place their pins at the x positions of the LEF or route to them.
+- Pin positions are an output of the flow. The sign-off's rebuilt check holds the committed LEF
+  equal to a rebuild, so a move shows there.
+
+Each side of an abutment keeps 750 ps of the fabric period for the other (plan, "Budgets"). The
+top times the path from one instance's second bus stage to the next one's first stage with both
+timing views and its own skew between the two ``fabric_clk`` pins.
+
+Power
+-----
+
+The supply mesh ends in M9 straps, which are the abstract's VDD and VSS pins. They run north and
+south from y 2.151 to 108.009 um, and the M8 straps below them run east and west across the core.
+The SoC feeds the M9 straps from bumps directly above, and the IR-drop figures hold only for that
+feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Width
+     - Centres (um)
+   * - M9
+     - VSS
+     - 2.0 um
+     - x 5.66, 55.66, 105.66, 155.66, 205.66
+   * - M9
+     - VDD
+     - 2.0 um
+     - x 30.66, 80.66, 130.66, 180.66
+   * - M8
+     - VSS
+     - 1.6 um
+     - y 6.16 to 103.36, every 10.8
+   * - M8
+     - VDD
+     - 1.6 um
+     - y 11.56 to 97.96, every 10.8
+
+The M9 positions are those of handoff/rdi.lef. The M8 positions follow from flow/floorplan.tcl, with
+the first strap 4.0 um above the core's south edge and the nets 5.4 um apart. Below M8 the grid has
+M7 straps of 0.544 um on a 10.8 um pitch, M6 and M5 on 5.4 um, and the M1 and M2 rails, as derived in
+the plan's "Power grid" section.
+
+The IR-drop analysis of the sign-off (signoff/rdi.toml, ``[power]``) takes a model of the SoC's
+supply and analyses the processing of a full frame in functional mode:
+
+- Bumps of 16 um stand on a 50 um pitch for each net, in two rows at y = 30 and 80 um, with the VDD
+  and VSS columns 25 um apart. Each column lies over one M9 strap, so VSS has five and VDD four.
+- Each bump feeds its strap at three points, at its centre and 7 um to either side (y 23, 30, 37 and
+  73, 80, 87 um), which gives 24 feed points on VDD and 30 on VSS.
+
+The specification allows a drop of 3% of the 0.7 V supply (21 mV) on each rail. The block's figure
+runs from the feed points to the cells, so what is left of the 3% is the SoC's budget for the bumps,
+the package and its own grid. Each instance needs bumps over its own straps. Since 216 um is not a
+multiple of the 50 um bump pitch, an instance whose origin is not on the SoC's bump grid has its
+straps off the bump columns, and its drop must then be analysed at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - runs/r08_closure_signoff.rst
+     - Left to the SoC
+   * - VDD drop (estimate)
+     - 12.7 mV (1.81%)
+     - 8.3 mV (1.19%)
+   * - VSS drop (estimate)
+     - 9.3 mV (1.33%)
+     - 11.7 mV (1.67%)
+   * - Power in the processing window (estimate)
+     - 56.7 mW, of which SRAMs 28.8 mW
+     -
+
+At that power each instance draws about 81 mA on each rail (plan, "Power grid"). The release run
+gave the same figures (runs/r10_release.rst).
+
+Routing over the block
+----------------------
+
+The block routes its signals on M2 to M7, with clock nets on M4 to M7, and uses M8 and M9 for the
+supply mesh alone. The abstract obstructs every layer from M1 to M9 over the whole outline, so the
+top routes no signal across the block and reaches it only at the edge pins and the M9 straps. Above
+M7 the top may use nothing over the block but the V9 vias from its bumps onto the M9 straps. M8 is
+taken by the horizontal straps of the table above, one every 5.4 um, and M9 by the vertical straps,
+one every 25 um. The 23 um gaps between M9 straps are not offered by the abstract, and no check of
+the block covered a top wire in them.
+
+Timing views
+------------
+
+The timing views are written at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) from the final layout and
+its parasitics. No typical view is written. Each view holds an arc for every port that some mode
+times, including the scan ports, ``scan_en`` to both clocks and the hold of the resets, and each
+mode's hand-off SDC chooses among them. The views also carry clock-tree path arcs for both clock
+pins. Their clock to output is given without derates, so the top keeps the derates of the hand-off
+SDC (0.95 early and 1.05 late, 0.90 and 1.10 on the SRAM cells) when it times them.
+
+The block's constraints count each port budget from the mean clock arrival at its registers, taken
+at a reference register. The hand-off SDC resolves this to plain delays from the clock edge at the
+block's clock pin. An input delay adds the reference register's arrival and an output delay takes
+it off, with the SS arrival for ``-max`` and the FF arrival for ``-min``. The table gives the
+functional delays of handoff/rdi_func.sdc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - Input ``-max``, ``-min`` (ps)
+     - Output ``-max``, ``-min`` (ps)
+   * - ``spec_*``, ``det_*``
+     - ``core_clk``
+     - 355
+     - 596.78, 128.07
+     - 151.19, -148.26
+   * - ``ctrl_*``
+     - ``fabric_clk``
+     - 830
+     - 1001.17, 90.32
+     - 684.16, -104.53
+   * - ``pcw_in_*``, ``pcw_out_*``
+     - ``fabric_clk``
+     - 750
+     - 921.17, 90.32
+     - 604.16, -104.53
+
+In functional mode the resets are bounded to 889 ps without clock latency and have no hold check,
+and the scan ports are false paths. In shift mode every port has a budget of 4000 ps against its
+own clock, with chains 0 to 6 on ``core_clk`` and chain 7 on ``fabric_clk``. ``scan_en`` has it
+against both clocks: 4241.78 ps ``-max`` and 128.07 ps ``-min`` against ``core_clk``, 4171.17 ps
+and 90.32 ps against ``fabric_clk``.
+
+The views leave out the driving cell. A view counts its driver into every arc, so a driver chosen
+here would be counted twice at the top, where the integrator applies its own. The hand-off SDC sets
+``BUFx2_ASAP7_75t_L`` on every input and 5 fF on every output, which serve the read-back of the
+views in a wrapper and stand for the budgets' assumptions. At the top the real driver sees the pin
+capacitance of the view, and the real load sets the output arcs.
+
+The read-back compared each port's slack in the views, under the hand-off SDC alone, with the
+block's own timing of the final layout (``make handoff-check``, runs/r10_release.rst). The table
+gives the worst slack of each group in the views, at SS for setup and at FF for hold. The hold
+column is the margin that the block leaves beyond the ``-min`` delays for the top to spend. No worst
+path of a port passes an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Stream inputs (35), func
+     - 136.46
+     - 15.78
+   * - Stream outputs (52), func
+     - 311.11
+     - 16.31
+   * - Register port inputs (24), func
+     - 431.15
+     - 15.50
+   * - Register port outputs (34), func
+     - 480.45
+     - 17.91
+   * - Bus inputs (144), func
+     - 711.70
+     - 10.98
+   * - Bus outputs (144), func
+     - 663.60
+     - 41.11
+   * - Resets (2), shift
+     - 5779.13
+     - 18.95
+   * - Scan inputs and ``scan_en`` (9), shift
+     - 4866.15
+     - 15.00
+   * - Scan outputs (8), shift
+     - 5672.22
+     - 41.31
+
+The other groups read in shift mode as in func mode, with the 10 ns period.
+
+The views and the block's own timing differ in known ways (runs/r09_handoff_readback.rst, and the
+same on the release layout):
+
+- Inputs agree within 0.15 ps, apart from four register port inputs. There the view's pin is one
+  lumped capacitance and reads up to 2.01 ps worse at setup and 1.91 ps better at hold.
+- Outputs read worse in the views, by up to 20.2 ps at setup and 13.8 ps at hold, because the
+  block's timing credits the clock path that a launching register shares with the reference
+  register, which a plain delay can't carry.
+- The functional reset bound ignores clock latency, while a view folds the block's latency into its
+  checks, so the resets read 138 to 201 ps better in the views than in the block. A top that bounds
+  the resets the same way must time them flat or allow for the block's insertion delay, which was
+  at most 261 ps at SS and 155 ps at FF on that layout.
+- Setup at FF, hold at SS, the clock-tree arcs against the block's insertion delay, and the views'
+  slew and capacitance limits were not checked.
+
+The block's own sign-off figures are below. Those of r04 predate the timing of ``scan_en`` in
+shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - runs/r04_signoff_pass.rst
+     - runs/r08_closure_signoff.rst
+   * - Setup slack, func at SS
+     - +30.0 ps
+     - +32.5 ps
+   * - Setup slack, shift at SS
+     - +303.2 ps
+     - +4,871.5 ps
+   * - Hold slack at FF and SS
+     - +9.0 ps, +27.3 ps
+     - +8.7 ps, +26.3 ps
+   * - Worst SRAM path, setup at SS and hold at FF, func (estimate)
+     - not reported
+     - +406.7 ps, +14.6 ps
+
+Scan
+----
+
+The block has full scan with eight chains, stitched after global placement in a serpentine over horizontal
+bands of the core. Each chain stays in one clock domain, and no chain ends on a synchronizer's first
+stage. The chains hold 6,497 flops. Their lengths below are those that ``make scan-sim`` traced in
+the final netlist of the release run (runs/r10_release.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Lengths
+   * - 0 to 6
+     - ``core_clk``
+     - the core flops in seven parts whose lengths differ by at most one
+     - 857, 858, 858, 857, 858, 858, 858
+   * - 7
+     - ``fabric_clk``
+     - all fabric flops
+     - 493
+
+``make scan-sim`` traces the chains in the final netlist and writes their table to
+build/scan/chains.txt, with the clock, length, polarity and first and last flop of each chain. It
+then shifts every chain in the simulator, which passed on the layout of runs/r04_signoff_pass.rst.
+The scan flops have only an inverted output, so the data is inverted at each flop, and the tester
+must take each chain's overall polarity from that table.
+
+The ports are ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en``, all on the west edge. Each
+``scan_out`` is driven by a buffer at its chain's end. The tester shifts at 10 ns on both clock
+ports from its one scan clock.
+
+``scan_en`` reaches the SE pin of every scan flop and the test enable of the nine clock gates
+through a buffer tree built by location. In shift mode it is timed as an input with the 4000 ps
+budget against each clock, so the top drives it from a register or pin that meets both. In
+functional mode the constraints hold it at 0, so none of its paths is timed there. The top must hold
+it low by a static test-mode signal, because a glitch would switch the flops to shift and open the
+clock gates.
+
+SRAM models
+-----------
+
+The eight ``fakeram_256x64`` banks and the ``fakeram7_128x64`` detection buffer come with typical
+views only. The flow uses them at every corner with a wider derate on their cell delays, 0.90 early
+and 1.10 late. The slack of paths through an SRAM, the power and the IR drop are therefore
+estimates, and they are marked so in this note. The port figures of the read-back are not, since no
+worst port path passes an SRAM.
+
+Rebuilding the views
+--------------------
+
+Every view can be rebuilt from a checkout. The project needs the ASAP7 platform of
+OpenROAD-flow-scripts (``$FLOW_HOME``), OpenROAD, KLayout and the installed ``signoff`` command, and
+tools/README.rst lists the tools that run the steps.
+
+- ``make handoff`` builds the final layout as far as needed and writes build/handoff. Each mode's
+  SDC is resolved in an SS session and completed in an FF session, each timing view is written in a
+  session of its corner, and the LEF comes from the SS session.
+- ``make handoff-views`` copies the five views into handoff/ to be committed.
+- ``make handoff-check`` reads the committed views back as an integrator reads them and fails on a
+  pin off its edge or layer, an abstract of another size than the die, a missing arc, or a port
+  outside the tolerance (2.5 ps better, 25 ps worse at setup, 15 ps worse at hold).
+  ``make handoff-case`` shows it failing on a damaged copy.
+- ``make signoff`` runs the sign-off command. Its rebuilt check compares each of the five committed
+  views with its rebuilt copy in build/handoff (``[[rebuilt]]`` in signoff/rdi.toml) and fails when
+  they differ. It passed 5 of 5 in runs/r08_closure_signoff.rst and in the release run.
+
+The views hold no date or path. Three rebuilds, at eight and two threads and into another folder,
+gave byte-equal views (runs/r09_handoff_readback.rst).
