@@ -121,3 +121,13 @@ the last recorded run are in signoff.csv.
      - 0
      - 5,960
      - r08_closure_signoff.rst
+   * - r10 release
+     - cbf6ecb
+     - clean-checkout make signoff, make handoff and the release bars
+     - +32.5 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 5,960
+     - r10_release.rst
