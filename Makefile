@@ -298,21 +298,22 @@ handoff-case: $(HANDOFF_BLOCK_TIMING)
 # SIGN-OFF
 # The project's own checks of what the command does not measure (SLVT share, floorplan and pin
 # edges of the final layout, the clock trees' insertion, skew, port registers and slew, the scan
-# shift, and the reports of the scan enable and the SRAM paths), then the whole sign-off run on the
-# final layout and the hand-off views, which its rebuilt check compares with the committed ones.
+# shift, the read-back of the committed hand-off views, and the reports of the scan enable and the
+# SRAM paths), then the whole sign-off run on the final layout and the hand-off views, which its
+# rebuilt check compares with the committed ones.
 signoff: $(FINAL_GDS) own-checks handoff
 	signoff run $(SIGNOFF_CONFIG)
 
-own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack
+own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
 	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) openroad -exit scripts/check_floorplan.tcl
 	openroad -exit -no_init scripts/clock_report.tcl
 
 # The continuous-integration run: the sign-off command on the sources, the flow through
 # placement with its own checks, equivalence of the placed netlist, the early sign-off run on the
-# placed design, and each own check seen to fail on its bad case. The cases of the scan enable
-# report and the hand-off read-back take the flow on to the final layout.
-ci: check place floorplan-check equiv early xprop cases
+# placed design, each own check seen to fail on its bad case, and the read-back of the committed
+# hand-off views. The scan enable case and the read-back take the flow on to the final layout.
+ci: check place floorplan-check equiv early xprop cases handoff-check
 	@echo "CI targets made: $^"
 
 check:
