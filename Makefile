@@ -11,8 +11,28 @@ LAYOUT_THREADS := 8
 LANES ?=
 SIGNOFF_HOME ?= /opt/signoff
 
+# LEVELS
+# Release 1.0 (level rdi) builds in build/ from design.json. The speed grade at 1.25 GHz (level
+# rdi_1250) has its own design description, functional constraints, flow settings, build folder
+# and folder of committed hand-off views, so both grades build side by side from one checkout.
+# Shift mode runs at 100 MHz in both grades, so they share its constraints.
+LEVEL ?= rdi
+ifeq ($(LEVEL),rdi)
+BUILD := build
+DESIGN := design.json
+FUNC_SDC := constraints/rdi_func.sdc
+HANDOFF_COMMITTED := handoff
+LEVEL_FLOW_CONFIG :=
+else
+BUILD := build/$(LEVEL)
+DESIGN := designs/$(LEVEL).json
+FUNC_SDC := constraints/$(LEVEL)_func.sdc
+HANDOFF_COMMITTED := handoff/$(LEVEL)
+LEVEL_FLOW_CONFIG := flow/$(LEVEL).tcl
+endif
+
 # DESIGN
-read_design = python3 -c 'import json, re, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+read_design = python3 -c 'import json, re, sys; d = json.load(open("$(DESIGN)")); print(eval(sys.argv[1]))'
 
 TOP := $(shell $(read_design) 'd["top"]')
 RTL_FILES := $(shell $(read_design) '" ".join(d["files"])')
@@ -28,21 +48,20 @@ bench_name = re.sub(r"[^A-Za-z0-9.]+", "_", args.replace("+", "").strip())
 BENCH_RUNS := $(shell $(read_design) '" ".join($(bench_name) for args in d["bench"]["plusargs"])')
 bench_plusargs = $(shell $(read_design) '{$(bench_name): args for args in d["bench"]["plusargs"]}["$(1)"]')
 
-FUNC_SDC := constraints/rdi_func.sdc
 SHIFT_SDC := constraints/rdi_shift.sdc
-SIGNOFF_CONFIG := signoff/rdi.toml
-EARLY_INPUT ?= build/flow/2_place.def
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+EARLY_INPUT ?= $(BUILD)/flow/2_place.def
 
-STAMPS := build/stamps
-NETLIST := build/synth/$(TOP).v
-FLOORPLAN := build/flow/1_floorplan.odb
-PLACED := build/flow/2_place.def
-PLACED_NETLIST := build/flow/2_place.v
-CTS := build/flow/3_cts.odb
-ROUTED := build/flow/4_route.odb
-FINAL_DEF := build/flow/final.def
-FINAL_GDS := build/flow/final.gds
-ECO_DONE := build/flow/6_eco.done
+STAMPS := $(BUILD)/stamps
+NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN := $(BUILD)/flow/1_floorplan.odb
+PLACED := $(BUILD)/flow/2_place.def
+PLACED_NETLIST := $(BUILD)/flow/2_place.v
+CTS := $(BUILD)/flow/3_cts.odb
+ROUTED := $(BUILD)/flow/4_route.odb
+FINAL_DEF := $(BUILD)/flow/final.def
+FINAL_GDS := $(BUILD)/flow/final.gds
+ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
@@ -67,8 +86,8 @@ early: $(STAMPS)/early.pass
 # SCAN SHIFT
 # The chains are traced in the final netlist, and every chain is shifted in the simulator with the
 # cells modelled from their Liberty.
-FINAL_NETLIST := build/flow/final.v
-SCAN_DIR := build/scan
+FINAL_NETLIST := $(BUILD)/flow/final.v
+SCAN_DIR := $(BUILD)/scan
 SCAN_TRACE = $(PYTHON) tests/scan/scan_chains.py --cell-libs '$(strip $(CELL_LIBS))' \
   --macro-libs '$(MACRO_LIBS)' --bench tests/scan/scan_shift_tb.sv
 
@@ -85,10 +104,10 @@ $(STAMPS)/scan-sim.pass: $(STAMPS)/scan-sim.sha256
 	touch $@
 
 # FOUR-STATE RESET
-XPROP_DIR := build/xprop
+XPROP_DIR := $(BUILD)/xprop
 XPROP_SOURCES := $(SIM_MODELS) $(RTL_FILES) tests/xprop/xprop_tb.sv
 
-$(STAMPS)/xprop.sha256: $(XPROP_SOURCES) design.json tools/flow.mk FORCE
+$(STAMPS)/xprop.sha256: $(XPROP_SOURCES) $(DESIGN) tools/flow.mk FORCE
 	$(call stamp,$(SIMULATION_VERSION) $(SIMULATION_SEED))
 
 $(STAMPS)/xprop.pass: $(STAMPS)/xprop.sha256
@@ -103,8 +122,8 @@ $(STAMPS)/xprop.pass: $(STAMPS)/xprop.sha256
 # A swapped scan input must leave a flop on no chain, a scan enable tied low must corrupt the shifted
 # data, and the EVENTS register without its reset must be read as unknown. The scan cases take the
 # placed netlist, which CI reaches.
-SCAN_CASE_DIR := build/scan-case
-XPROP_CASE_DIR := build/xprop-case
+SCAN_CASE_DIR := $(BUILD)/scan-case
+XPROP_CASE_DIR := $(BUILD)/xprop-case
 
 scan-case-swap: $(PLACED_NETLIST)
 	rm -rf $(SCAN_CASE_DIR)/swap
@@ -137,7 +156,7 @@ xprop-case:
 .PHONY: idle-bench idle-case-lane idle-case-store
 
 IDLE_TOP := rdi_idle_tb
-IDLE_DIR := build/idle
+IDLE_DIR := $(BUILD)/idle
 IDLE_BENCH_FILES := tb/rdi_model_pkg.sv tests/idle/rdi_idle_tb.sv
 IDLE_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(IDLE_BENCH_FILES)
 read_extra_bench = python3 -c 'import re, sys, tomllib; t = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
@@ -147,7 +166,7 @@ idle_plusargs = $(shell $(read_extra_bench) '{$(bench_name): args for args in b[
 
 idle-bench: $(STAMPS)/idle-bench.pass
 
-$(STAMPS)/idle-bench.sha256: $(IDLE_SOURCES) $(SIGNOFF_CONFIG) design.json tools/flow.mk FORCE
+$(STAMPS)/idle-bench.sha256: $(IDLE_SOURCES) $(SIGNOFF_CONFIG) $(DESIGN) tools/flow.mk FORCE
 	$(call stamp,$(SIMULATION_VERSION) $(IDLE_RUNS) $(BENCH_PERIOD))
 
 $(IDLE_DIR)/obj/$(IDLE_TOP): $(STAMPS)/idle-bench.sha256
@@ -166,7 +185,7 @@ $(STAMPS)/idle-bench.pass: $(addprefix $(IDLE_DIR)/,$(addsuffix .log,$(IDLE_RUNS
 
 # Each bad case is a patched copy of one RTL file in build/, never in rtl/. The bench, built as
 # signoff builds it, must fail with the message of its check.
-IDLE_CASE_DIR := build/idle-case
+IDLE_CASE_DIR := $(BUILD)/idle-case
 
 # $(call idle_case,NAME,RTL_FILE,PATCH,MESSAGE)
 define idle_case
@@ -188,7 +207,7 @@ idle-case-store:
 # UNITS
 # Cells and area by unit of the synthesized netlist, and the final layout drawn by the same units.
 # The inputs may come from another build, for example UNIT_NETLIST=/path/to/build/synth/rdi.v.
-UNIT_DIR := build/units
+UNIT_DIR := $(BUILD)/units
 UNIT_NETLIST ?= $(NETLIST)
 UNIT_DEF ?= $(FINAL_DEF)
 UNIT_LAYOUT_NETLIST ?= $(FINAL_NETLIST)
@@ -219,16 +238,16 @@ unit-map-case:
 # The worst paths from scan_en to the scan flops' SE pins and the clock gates' test enables in
 # shift mode, setup at SS and hold at FF. With the enable held by case analysis the report must
 # find every enable pin untimed.
-SCAN_ENABLE_CASE_DIR := build/scan-enable-case
+SCAN_ENABLE_CASE_DIR := $(BUILD)/scan-enable-case
 
 scan-enable-report: $(ECO_DONE)
-	openroad -exit -no_init -no_splash scripts/scan_enable_report.tcl
+	env $(LAYOUT_SETTINGS) openroad -exit -no_init -no_splash scripts/scan_enable_report.tcl
 
 scan-enable-case: $(ECO_DONE)
 	rm -rf $(SCAN_ENABLE_CASE_DIR)
 	mkdir -p $(SCAN_ENABLE_CASE_DIR)
 	cat $(SHIFT_SDC) tests/cases/scan_en_held.sdc > $(SCAN_ENABLE_CASE_DIR)/shift.sdc
-	! SHIFT_SDC_FILE=$(CURDIR)/$(SCAN_ENABLE_CASE_DIR)/shift.sdc SCAN_ENABLE_REPORT=$(CURDIR)/$(SCAN_ENABLE_CASE_DIR)/report.txt \
+	! env $(LAYOUT_SETTINGS) SHIFT_SDC_FILE=$(CURDIR)/$(SCAN_ENABLE_CASE_DIR)/shift.sdc SCAN_ENABLE_REPORT=$(CURDIR)/$(SCAN_ENABLE_CASE_DIR)/report.txt \
 	  openroad -exit -no_init -no_splash scripts/scan_enable_report.tcl > $(SCAN_ENABLE_CASE_DIR)/run.log 2>&1
 	grep -q '^FAIL slow: 6506 enable pins untimed' $(SCAN_ENABLE_CASE_DIR)/report.txt
 
@@ -236,14 +255,14 @@ scan-enable-case: $(ECO_DONE)
 # The worst paths that start or end at an SRAM, apart from the rest, in each mode: setup at SS and
 # hold at FF. The SRAMs' views are typical only, so their figures are estimates.
 sram-slack: $(ECO_DONE)
-	openroad -exit -no_init -no_splash scripts/sram_slack.tcl
+	env $(LAYOUT_SETTINGS) openroad -exit -no_init -no_splash scripts/sram_slack.tcl
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, Liberty at SS and FF, netlist, parasitics and the constraints of both modes.
 # Each session reads one corner. A mode's constraints are resolved at SS and then at FF, where the
 # file is completed, and each timing view is written from the functional constraints as its
 # corner's session applied them.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS := rdi.lef rdi_slow.lib rdi_fast.lib rdi_func.sdc rdi_shift.sdc
 
 handoff: $(FINAL_GDS)
@@ -257,12 +276,12 @@ handoff: $(FINAL_GDS)
 	  env $(LAYOUT_SETTINGS) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
 	    $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/$$corner.log); \
 	done
-	cp $(FINAL_GDS) $(FINAL_DEF) build/flow/final.v build/flow/final.spef $(HANDOFF_DIR)/
+	cp $(FINAL_GDS) $(FINAL_DEF) $(BUILD)/flow/final.v $(BUILD)/flow/final.spef $(HANDOFF_DIR)/
 
 # The committed views in handoff/ are copies of the built ones. After a layout change they are
 # written again by this target and committed.
 handoff-views: handoff
-	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_COMMITTED)/
 
 # READ-BACK OF THE HAND-OFF VIEWS
 # The block's own port timing comes from the final layout in the layout tool, one mode and corner
@@ -277,11 +296,11 @@ $(HANDOFF_CHECK_DIR)/block_%.txt: $(ECO_DONE) $(FUNC_SDC) $(SHIFT_SDC) flow/conf
 	  HANDOFF_CHECK_DIR=$(CURDIR)/$(@D) $(call layout_session,scripts/check_handoff.tcl,$(@D)/block_$*.log)
 
 handoff-check: $(HANDOFF_BLOCK_TIMING)
-	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(THREADS) HANDOFF_CHECK_DIR=$(CURDIR)/$(HANDOFF_CHECK_DIR) \
+	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(THREADS) HANDOFF_VIEWS=$(CURDIR)/$(HANDOFF_COMMITTED) HANDOFF_CHECK_DIR=$(CURDIR)/$(HANDOFF_CHECK_DIR) \
 	  openroad -exit -no_init -no_splash scripts/check_handoff.tcl
 
 # A copy of the views with a pin off its edge and a hold arc dropped must fail the read-back.
-HANDOFF_CASE_DIR := build/handoff-case
+HANDOFF_CASE_DIR := $(BUILD)/handoff-case
 
 handoff-case: $(HANDOFF_BLOCK_TIMING)
 	rm -rf $(HANDOFF_CASE_DIR)
@@ -306,8 +325,9 @@ signoff: $(FINAL_GDS) own-checks handoff
 
 own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
-	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) openroad -exit scripts/check_floorplan.tcl
-	openroad -exit -no_init scripts/clock_report.tcl
+	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(FINAL_DEF) openroad -exit scripts/check_floorplan.tcl
+	env $(LAYOUT_SETTINGS) CLOCK_MODES='func $(CURDIR)/$(FUNC_SDC) shift $(CURDIR)/$(SHIFT_SDC)' \
+	  openroad -exit -no_init scripts/clock_report.tcl
 
 # The continuous-integration run: the sign-off command on the sources, the flow through
 # placement with its own checks, equivalence of the placed netlist, the early sign-off run on the
@@ -320,16 +340,16 @@ check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 floorplan-check: $(PLACED)
-	CHECK_DEF=$(CURDIR)/$(PLACED) openroad -exit scripts/check_floorplan.tcl
+	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(PLACED) openroad -exit scripts/check_floorplan.tcl
 
 # Each own check must fail on its bad case.
 cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case scan-enable-case handoff-case
-	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > build/case_slvt.log 2>&1
-	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > build/case_pin_side.log 2>&1
-	grep -Eq "FAIL +settings.pin_edges" build/case_pin_side.log
+	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > $(BUILD)/case_slvt.log 2>&1
+	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > $(BUILD)/case_pin_side.log 2>&1
+	grep -Eq "FAIL +settings.pin_edges" $(BUILD)/case_pin_side.log
 
 clean:
-	rm -rf build/synth build/flow build/bench build/equiv $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/bench $(BUILD)/equiv $(STAMPS)
 
 # STAMPS
 # A stamp lists the hashes of a stage's inputs and its settings, and is rewritten only when these
@@ -346,7 +366,7 @@ define stamp
 endef
 
 # SYNTHESIS
-$(STAMPS)/synth.sha256: $(RTL_FILES) $(FUNC_SDC) $(SIGNOFF_HOME)/sdc.tcl design.json tools/flow.mk $(SYNTHESIS_TOOL) FORCE
+$(STAMPS)/synth.sha256: $(RTL_FILES) $(FUNC_SDC) $(SIGNOFF_HOME)/sdc.tcl $(DESIGN) tools/flow.mk $(SYNTHESIS_TOOL) FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(SYNTHESIS_SETTINGS))
 
 $(NETLIST): $(STAMPS)/synth.sha256
@@ -358,7 +378,8 @@ $(NETLIST): $(STAMPS)/synth.sha256
 # PLACE AND ROUTE
 # Each layout script reads the database of the stage before it and writes its own under build/flow.
 LAYOUT_SETTINGS = SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
-  SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_SDC) RESULTS_DIR=$(CURDIR)/build/flow REPORTS_DIR=$(CURDIR)/build/flow/reports
+  SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_SDC) RESULTS_DIR=$(CURDIR)/$(BUILD)/flow REPORTS_DIR=$(CURDIR)/$(BUILD)/flow/reports$(if \
+  $(LEVEL_FLOW_CONFIG), FLOW_LEVEL_CONFIG=$(CURDIR)/$(LEVEL_FLOW_CONFIG))
 
 # $(call layout_stage,NAME,SCRIPT,INPUTS,OUTPUT,RUNNER)
 define layout_stage
@@ -393,10 +414,10 @@ $(FINAL_GDS): $(STAMPS)/gds.sha256
 
 # SIMULATION
 # Each entry of the bench's plusargs is one run, which passes when its last verdict is BENCH PASS.
-BENCH_DIR := build/bench
+BENCH_DIR := $(BUILD)/bench
 BENCH_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 
-$(STAMPS)/bench.sha256: $(BENCH_SOURCES) design.json tools/flow.mk FORCE
+$(STAMPS)/bench.sha256: $(BENCH_SOURCES) $(DESIGN) tools/flow.mk FORCE
 	$(call stamp,$(SIMULATION_VERSION) $(BENCH_RUNS) $(BENCH_PERIOD))
 
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(STAMPS)/bench.sha256
@@ -419,15 +440,15 @@ $(STAMPS)/bench.pass: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
 # as hints.
 $(PLACED_NETLIST): $(PLACED)
 
-$(STAMPS)/equiv.sha256: $(PLACED_NETLIST) $(RTL_FILES) design.json tools/flow.mk FORCE
+$(STAMPS)/equiv.sha256: $(PLACED_NETLIST) $(RTL_FILES) $(DESIGN) tools/flow.mk FORCE
 	$(call stamp,$(EQUIVALENCE_VERSION) $(SYNTH_LIBS) $(LANES))
 
 $(STAMPS)/equiv.pass: $(STAMPS)/equiv.sha256
-	$(call check_equivalence,build/equiv,$(PLACED_NETLIST),$(dir $(NETLIST))stages,scan_out,scan_en: 0)
+	$(call check_equivalence,$(BUILD)/equiv,$(PLACED_NETLIST),$(dir $(NETLIST))stages,scan_out,scan_en: 0)
 	touch $@
 
 # SIGN-OFF
-$(STAMPS)/early.sha256: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) signoff/rdi.limits.toml design.json FORCE
+$(STAMPS)/early.sha256: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) signoff/$(LEVEL).limits.toml $(DESIGN) FORCE
 	$(call stamp,$(shell signoff --version))
 
 $(STAMPS)/early.pass: $(STAMPS)/early.sha256

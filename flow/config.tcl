@@ -142,3 +142,7 @@ proc use_repair_cells {} {
   set_dont_use $::repair_dont_use
   unset_dont_use $::hold_delay_cells
 }
+
+# LEVEL
+# The speed grade reads its own settings last, in place of those above that it changes.
+flow_hook FLOW_LEVEL_CONFIG
