@@ -65,7 +65,7 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: released-def released-def-case sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench handoff
 
@@ -322,6 +322,29 @@ handoff-case: $(HANDOFF_BLOCK_TIMING)
 # rebuilt check compares with the committed ones.
 signoff: $(FINAL_GDS) own-checks handoff
 	signoff run $(SIGNOFF_CONFIG)
+
+# RELEASE 1.0 UNCHANGED
+# Level rdi must rebuild to release 1.0's final DEF, byte for byte, although the speed grade
+# shares the repository with it. A copy with one cell moved by one site must fail the check.
+RELEASED_DEF_SHA256 := 255b377d806d51dec9e21f0ec635780f14e5b90bdc0ef644038074c923244137
+RELEASED_DEF_CASE_DIR := build/released-def-case
+
+# $(call check_released_def,DEF)
+define check_released_def
+sha=$$(sha256sum < $(1) | cut -d' ' -f1); \
+if [ "$$sha" = $(RELEASED_DEF_SHA256) ]; then echo "RELEASED DEF PASS: $(1)"; \
+else echo "RELEASED DEF FAIL: $(1) has sha256 $$sha, release 1.0 has $(RELEASED_DEF_SHA256)"; false; fi
+endef
+
+released-def: build/flow/6_eco.done
+	$(call check_released_def,build/flow/final.def)
+
+released-def-case: build/flow/6_eco.done
+	rm -rf $(RELEASED_DEF_CASE_DIR)
+	mkdir -p $(RELEASED_DEF_CASE_DIR)
+	$(PYTHON) tests/cases/move_component.py build/flow/final.def $(RELEASED_DEF_CASE_DIR)/final.def
+	! { $(call check_released_def,$(RELEASED_DEF_CASE_DIR)/final.def); } > $(RELEASED_DEF_CASE_DIR)/check.log
+	grep -q '^RELEASED DEF FAIL' $(RELEASED_DEF_CASE_DIR)/check.log
 
 own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
