@@ -65,7 +65,7 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: released-def released-def-case sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: path-classes released-def released-def-case sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 all: gds bench handoff
 
@@ -250,6 +250,12 @@ scan-enable-case: $(ECO_DONE)
 	! env $(LAYOUT_SETTINGS) SHIFT_SDC_FILE=$(CURDIR)/$(SCAN_ENABLE_CASE_DIR)/shift.sdc SCAN_ENABLE_REPORT=$(CURDIR)/$(SCAN_ENABLE_CASE_DIR)/report.txt \
 	  openroad -exit -no_init -no_splash scripts/scan_enable_report.tcl > $(SCAN_ENABLE_CASE_DIR)/run.log 2>&1
 	grep -q '^FAIL slow: 6506 enable pins untimed' $(SCAN_ENABLE_CASE_DIR)/report.txt
+
+# PATH CLASSES
+# Setup endpoints of functional mode at SS by class, with their count, those within 5% of the
+# period and the worst slack, on the placed design.
+path-classes: $(PLACED)
+	env $(LAYOUT_SETTINGS) openroad -exit -no_init -no_splash scripts/path_classes.tcl
 
 # SRAM PATHS
 # The worst paths that start or end at an SRAM, apart from the rest, in each mode: setup at SS and
