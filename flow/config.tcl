@@ -78,6 +78,7 @@ set pin_edges {
   south {pcw_out_*}
 }
 set pin_middle_third {north south}
+set pin_source_lef ""               ;# an abstract whose pin positions are kept, if given
 
 # SCAN
 set scan_core_chains 7

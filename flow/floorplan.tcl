@@ -128,6 +128,53 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # SCAN FLOPS
 scan_swap_flops
 
+# Every signal pin of a given abstract is placed where the abstract has it, with its layer and
+# shape, so that a new layout keeps the pins of a released one.
+proc place_pins_from_lef {path} {
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set placed 0
+  set pin ""
+  set signal 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set pin [lindex $words 1]
+        set signal 0
+      }
+      USE {
+        set signal [expr {[lindex $words 1] eq "SIGNAL"}]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin eq "" || !$signal} {
+          continue
+        }
+        lassign [lrange $words 1 4] x0 y0 x1 y1
+        place_pin -pin_name $pin -layer $layer -placed_status \
+          -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+          -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+        set pin ""
+      }
+    }
+  }
+  set signals 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "$path places $placed pins, the design has $signals"
+  }
+  puts "Pins: $placed placed as in $path"
+}
+
 # PINS
 # Each bit of the point-cloud bus leaves the south edge straight below where it enters the north
 # edge, so that the bus runs north to south without jogs. The outputs follow their inputs and take
@@ -170,7 +217,11 @@ foreach {edge patterns} $pin_edges {
   }
   set_io_pin_constraint -pin_names $names -region $region
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_source_lef eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  place_pins_from_lef $pin_source_lef
+}
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,2 +1,4 @@
-# TRIAL
-# The released settings, timed against the 800 ps core clock of the grade's constraints.
+# PINS
+# The grade drops into the floorplan of release 1.0, so every signal pin is placed where the
+# released abstract has it.
+set pin_source_lef $flow_root/handoff/rdi.lef
