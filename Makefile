@@ -65,9 +65,24 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: path-classes released-def released-def-case sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: grade same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes released-def released-def-case sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
+# Level rdi's make also builds the speed grade.
+ifeq ($(LEVEL),rdi)
+all: gds bench handoff grade
+else
 all: gds bench handoff
+endif
+
+# SPEED GRADE
+# Each grade-NAME target is target NAME at level rdi_1250, such as make grade-signoff.
+GRADE := rdi_1250
+
+grade:
+	$(MAKE) LEVEL=$(GRADE) all
+
+grade-%:
+	$(MAKE) LEVEL=$(GRADE) $*
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -320,6 +335,45 @@ handoff-case: $(HANDOFF_BLOCK_TIMING)
 	grep -q '^FAIL func hold: no arc of the view times spec_tvalid ' $(HANDOFF_CASE_DIR)/check.log
 	grep -q '^HANDOFF CHECK FAIL' $(HANDOFF_CASE_DIR)/check.log
 
+# SAME PINS
+# The grade must drop into the SoC floorplan made for the released block: its committed abstract
+# has the die, the pins and each pin's direction, use, layer and shapes of handoff/rdi.lef, the M9
+# supply straps included. A copy of that abstract with det_tvalid one M4 track up must fail.
+SAME_PINS_REFERENCE := handoff/rdi.lef
+SAME_PINS_CASE_DIR := $(BUILD)/same-pins-case
+
+same-pins:
+	$(PYTHON) scripts/check_same_pins.py $(SAME_PINS_REFERENCE) $(HANDOFF_COMMITTED)/rdi.lef
+
+same-pins-case:
+	rm -rf $(SAME_PINS_CASE_DIR)
+	mkdir -p $(SAME_PINS_CASE_DIR)
+	$(PYTHON) tests/cases/move_pin.py --pin det_tvalid --shift 0.048 $(SAME_PINS_REFERENCE) $(SAME_PINS_CASE_DIR)/rdi.lef
+	! $(PYTHON) scripts/check_same_pins.py $(SAME_PINS_REFERENCE) $(SAME_PINS_CASE_DIR)/rdi.lef > $(SAME_PINS_CASE_DIR)/check.log 2>&1
+	grep -q '^FAIL pin det_tvalid: M4 rect (215.916 35.232 216 35.256) in the reference, M4 rect (215.916 35.28 216 35.304) here$$' $(SAME_PINS_CASE_DIR)/check.log
+	grep -q '^SAME PINS FAIL: 1 difference$$' $(SAME_PINS_CASE_DIR)/check.log
+
+# SHIFT-MODE CROSSING HOLD
+# The worst hold slack at FF in shift mode from core_clk to fabric_clk and back on the final layout,
+# held to the released level's 47.1 and 31.2 ps, from which the SoC takes up to 31 ps between the
+# two clock pins in test mode. With the core clock pin 40 ps late, the check must fail from
+# fabric_clk to core_clk.
+SHIFT_CROSSING_CASE_DIR := $(BUILD)/shift-crossing-hold-case
+
+shift-crossing-hold: $(ECO_DONE)
+	env $(LAYOUT_SETTINGS) CROSSING_THREADS=$(THREADS) openroad -exit -no_init -no_splash scripts/shift_crossing_hold.tcl
+
+shift-crossing-hold-case: $(ECO_DONE)
+	rm -rf $(SHIFT_CROSSING_CASE_DIR)
+	mkdir -p $(SHIFT_CROSSING_CASE_DIR)
+	cat $(SHIFT_SDC) tests/cases/shift_clock_offset.sdc > $(SHIFT_CROSSING_CASE_DIR)/shift.sdc
+	! env $(LAYOUT_SETTINGS) CROSSING_THREADS=$(THREADS) SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_CROSSING_CASE_DIR)/shift.sdc \
+	  CROSSING_REPORT=$(CURDIR)/$(SHIFT_CROSSING_CASE_DIR)/report.txt \
+	  openroad -exit -no_init -no_splash scripts/shift_crossing_hold.tcl > $(SHIFT_CROSSING_CASE_DIR)/run.log 2>&1
+	grep -q '^FAIL fabric_clk to core_clk: hold [-+][0-9.]* ps at FF, floor 31.2 ps' $(SHIFT_CROSSING_CASE_DIR)/run.log
+	grep -q '^PASS core_clk to fabric_clk: ' $(SHIFT_CROSSING_CASE_DIR)/run.log
+	grep -q '^SHIFT CROSSING HOLD FAIL$$' $(SHIFT_CROSSING_CASE_DIR)/run.log
+
 # SIGN-OFF
 # The project's own checks of what the command does not measure (SLVT share, floorplan and pin
 # edges of the final layout, the clock trees' insertion, skew, port registers and slew, the scan
@@ -352,7 +406,15 @@ released-def-case: build/flow/6_eco.done
 	! { $(call check_released_def,$(RELEASED_DEF_CASE_DIR)/final.def); } > $(RELEASED_DEF_CASE_DIR)/check.log
 	grep -q '^RELEASED DEF FAIL' $(RELEASED_DEF_CASE_DIR)/check.log
 
-own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check
+# Level rdi must also rebuild to release 1.0's final DEF; the grade must keep release 1.0's pins and
+# its shift-mode hold between the clocks.
+ifeq ($(LEVEL),rdi)
+LEVEL_CHECKS := released-def
+else
+LEVEL_CHECKS := same-pins shift-crossing-hold
+endif
+
+own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(LEVEL_CHECKS)
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
 	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(FINAL_DEF) openroad -exit scripts/check_floorplan.tcl
 	env $(LAYOUT_SETTINGS) CLOCK_MODES='func $(CURDIR)/$(FUNC_SDC) shift $(CURDIR)/$(SHIFT_SDC)' \
@@ -362,8 +424,13 @@ own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check
 # placement with its own checks, equivalence of the placed netlist, the early sign-off run on the
 # placed design, each own check seen to fail on its bad case, and the read-back of the committed
 # hand-off views. The scan enable case and the read-back take the flow on to the final layout.
-ci: check place floorplan-check equiv early xprop cases handoff-check
+ifeq ($(LEVEL),rdi)
+ci: check place floorplan-check equiv early xprop cases handoff-check released-def grade-ci
 	@echo "CI targets made: $^"
+else
+ci: check place floorplan-check equiv early handoff-check same-pins
+	@echo "CI targets made at level $(LEVEL): $^"
+endif
 
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -372,7 +439,8 @@ floorplan-check: $(PLACED)
 	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(PLACED) openroad -exit scripts/check_floorplan.tcl
 
 # Each own check must fail on its bad case.
-cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case scan-enable-case handoff-case
+cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case scan-enable-case handoff-case \
+  released-def-case same-pins-case shift-crossing-hold-case
 	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > $(BUILD)/case_slvt.log 2>&1
 	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > $(BUILD)/case_pin_side.log 2>&1
 	grep -Eq "FAIL +settings.pin_edges" $(BUILD)/case_pin_side.log

@@ -1,4 +1,6 @@
-"""Copy a DEF with its first placed standard cell moved east by one placement site."""
+# Writes a copy of a DEF with its first placed cell moved east by one site, for the released-DEF
+# check to fail on:
+#   make released-def-case
 import re
 import sys
 
