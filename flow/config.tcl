@@ -89,6 +89,11 @@ set scan_enable_buffer_master BUFx4_ASAP7_75t_$vt_first
 set scan_enable_fanout 24
 set sync_first_stage {(^|[./])stage1(\$\S*|_reg)?$}
 
+# POWER GRID
+# The straps below M9 that a level may strengthen; the rest of the grid is in the floorplan script.
+set m7_straps {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0}
+set m8_straps {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0}
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -127,10 +132,25 @@ proc read_libraries {} {
   }
 }
 
+# Hold between the clocks in shift mode is repaired to at least these slacks (from, to, ps), where a
+# level promises the SoC more than the mode's own check. The repair then reads the shift constraints
+# with a hold uncertainty between the clocks of the mode's 10 ps plus that slack.
+set shift_crossing_hold {}
+
 proc read_modes {scenes} {
   set ::clock_tree_built 1
   uplevel #0 [list read_sdc -mode func $::sdc_file]
-  uplevel #0 [list read_sdc -mode shift $::shift_sdc_file]
+  set shift_sdc $::shift_sdc_file
+  if {[llength $::shift_crossing_hold]} {
+    set shift_sdc $::results_dir/shift_repair.sdc
+    set stream [open $shift_sdc w]
+    puts $stream [list source $::shift_sdc_file]
+    foreach {from to slack} $::shift_crossing_hold {
+      puts $stream "set_clock_uncertainty -hold [expr {10 + $slack}] -from \[get_clocks $from\] -to \[get_clocks $to\]"
+    }
+    close $stream
+  }
+  uplevel #0 [list read_sdc -mode shift $shift_sdc]
   foreach {mode corner} $scenes {
     define_scene ${mode}_$corner -mode $mode -liberty $::lib_files($corner)
   }

@@ -234,10 +234,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 {*}$m7_straps
 # M8 carries the current across the bank rows to the VSS and VDD straps of M9, so its straps
 # stand every 5.4 um, and M9 takes the largest width that the M8 rules allow.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 {*}$m8_straps
 # The first M9 strap is centred 3.5 um into the core, so that VSS has a strap at both the west and
 # the east edge: the detection buffer at the east edge dropped 28 mV on VSS when its nearest VSS
 # strap lay 41 um away.

@@ -1,10 +1,14 @@
 include = "signoff/rdi_1250.limits.toml"
 design = "designs/rdi_1250.json"
 
+# The build folder may be another, for a trial layout (-D build=FOLDER).
+[vars]
+build = "build/rdi_1250"
+
 [files]
-synth = "build/rdi_1250/synth/rdi.v"
-def = "build/rdi_1250/flow/final.def"
-gds = "build/rdi_1250/flow/final.gds"
+synth = "$build/synth/rdi.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
