@@ -13,10 +13,10 @@ file mkdir $check_dir
 # port net shields part of its load behind wire resistance (2 ps on a few register port inputs).
 # The view may read worse by the credit that the block's own timing takes for the clock path
 # that a launching register shares with the reference register of an output budget. That is at
-# most the derate spread, a tenth, of the largest clock latency, 261 ps at SS and 155 ps at FF on
-# the final layout.
+# most the derate spread, a tenth, of the largest clock latency at a register, which each block
+# session measures on the final layout (261 ps at SS and 155 ps at FF in release 1.0).
 set optimism_limit 2.5
-set pessimism_limit {setup 25.0 hold 15.0}
+set derate_spread 0.10
 
 set groups {
   stream   {spec_* det_*}
@@ -106,6 +106,18 @@ if {[info exists ::env(CHECK_SCENE)]} {
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     set lines [list [list DIE [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]]
+    set latency 0.0
+    foreach pin [all_registers -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $arrival > $latency} {
+        set latency $arrival
+      }
+    }
+    if {$latency <= 0.0} {
+      puts "FAIL block $mode $corner: no clock arrival at any register"
+      exit 1
+    }
+    lappend lines [list LATENCY $latency]
     lappend lines {*}[port_slacks $check]
   }
 
@@ -304,6 +316,7 @@ foreach session $sessions {
 
 # COMPARISON
 set rows {}
+set limits {}
 set details {}
 foreach {mode sdc} $sdc_sources {
   foreach {corner check} $checks {
@@ -314,6 +327,17 @@ foreach {mode sdc} $sdc_sources {
     set worst {}
     set largest {}
     set counts {}
+    set pessimism_limit ""
+    foreach line [scene_lines block $mode $corner] {
+      if {[lindex $line 0] eq "LATENCY"} {
+        set pessimism_limit [expr {$derate_spread * [lindex $line 1]}]
+        dict set limits "$mode $check" $pessimism_limit
+      }
+    }
+    if {$pessimism_limit eq ""} {
+      fail "$mode $check: the block's timing gives no clock latency"
+      continue
+    }
     foreach line [scene_lines block $mode $corner] {
       if {[lindex $line 0] ne "PORT"} {
         continue
@@ -342,7 +366,7 @@ foreach {mode sdc} $sdc_sources {
       set difference [expr {$view_slack - $block_slack}]
       set mark [expr {$sram ? "SRAM path" : ($free ? "bound without clock latency" : "")}]
       lappend details [format "%-6s %-6s %-22s %10.2f %10.2f %8.2f  %s" $mode $check $port $block_slack $view_slack $difference $mark]
-      if {!$free && ($difference > $optimism_limit || -$difference > [dict get $pessimism_limit $check])} {
+      if {!$free && ($difference > $optimism_limit || -$difference > $pessimism_limit)} {
         fail [format "%s %s: %s reads %.2f ps %s in the view (block %.2f, view %.2f)" $mode $check $port \
           [expr {abs($difference)}] [expr {$difference > 0 ? "better" : "worse"}] $block_slack $view_slack]
       }
@@ -374,14 +398,16 @@ foreach row $rows {
   lappend lines [format "%-6s %-6s %-13s %5d %-22s %10.2f %10.2f %8.2f %8.2f  %s" $mode $check $group $ports $port \
     $block_slack $view_slack [expr {$view_slack - $block_slack}] $largest $note]
 }
-lappend lines "" [format "Limits: view at most %.1f ps better, at most %.1f ps (setup at SS) and %.1f ps (hold at FF) worse" \
-  $optimism_limit [dict get $pessimism_limit setup] [dict get $pessimism_limit hold]]
+lappend lines "" [format "Limits: view at most %.1f ps better, and worse by at most a tenth of the largest clock latency:" $optimism_limit]
+dict for {scene limit} $limits {
+  lappend lines [format "  %s %.1f ps" $scene $limit]
+}
 lappend lines "" "Each port" [format "%-6s %-6s %-22s %10s %10s %8s" mode check port block view diff] {*}$details
 set target [open $report_file w]
 puts $target [join $lines "\n"]
 close $target
 
-puts [join [lrange $lines 0 [expr {[llength $rows] + 4}]] "\n"]
+puts [join [lrange $lines 0 [expr {[llength $rows] + 4 + [dict size $limits]}]] "\n"]
 puts "Report written to $report_file"
 if {$failures} {
   puts "HANDOFF CHECK FAIL: $failures findings"
