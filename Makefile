@@ -65,7 +65,7 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: grade same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes released-def released-def-case sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: grade drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes released-def released-def-case sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 # Level rdi's make also builds the speed grade.
 ifeq ($(LEVEL),rdi)
@@ -266,6 +266,29 @@ scan-enable-case: $(ECO_DONE)
 	  openroad -exit -no_init -no_splash scripts/scan_enable_report.tcl > $(SCAN_ENABLE_CASE_DIR)/run.log 2>&1
 	grep -q '^FAIL slow: 6506 enable pins untimed' $(SCAN_ENABLE_CASE_DIR)/report.txt
 
+# DRC WINDOWS
+# The drc check samples 53 of the die's 264 windows, and each seed draws others. drc-seeds runs it
+# once a seed, each run in its own folder, and drc-windows gives the windows that the whole run and
+# the seeded runs checked together, with each run's verdict. A folder without windows must fail.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+DRC_SEED_DIR := build/drc-seeds
+DRC_WINDOWS_CASE_DIR := $(BUILD)/drc-windows-case
+
+drc-seeds: $(FINAL_GDS)
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j 4 --out $(DRC_SEED_DIR)/$(LEVEL)-$$seed || exit 1; \
+	done
+
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py $(wildcard build/signoff/$(LEVEL)) $(sort $(wildcard $(DRC_SEED_DIR)/$(LEVEL)-[0-9]*/))
+
+drc-windows-case:
+	rm -rf $(DRC_WINDOWS_CASE_DIR)
+	mkdir -p $(DRC_WINDOWS_CASE_DIR)/run/drc
+	! $(PYTHON) scripts/drc_windows.py $(DRC_WINDOWS_CASE_DIR)/run > $(DRC_WINDOWS_CASE_DIR)/check.log 2>&1
+	grep -q '^FAIL .*/run: no window of the deck found$$' $(DRC_WINDOWS_CASE_DIR)/check.log
+	grep -q '^DRC WINDOWS FAIL$$' $(DRC_WINDOWS_CASE_DIR)/check.log
+
 # PATH CLASSES
 # Setup endpoints of functional mode at SS by class, with their count, those within 5% of the
 # period and the worst slack, on the placed design.
@@ -302,6 +325,7 @@ handoff: $(FINAL_GDS)
 # The committed views in handoff/ are copies of the built ones. After a layout change they are
 # written again by this target and committed.
 handoff-views: handoff
+	mkdir -p $(HANDOFF_COMMITTED)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_COMMITTED)/
 
 # READ-BACK OF THE HAND-OFF VIEWS
@@ -440,7 +464,7 @@ floorplan-check: $(PLACED)
 
 # Each own check must fail on its bad case.
 cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case scan-enable-case handoff-case \
-  released-def-case same-pins-case shift-crossing-hold-case
+  released-def-case same-pins-case shift-crossing-hold-case drc-windows-case
 	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > $(BUILD)/case_slvt.log 2>&1
 	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > $(BUILD)/case_pin_side.log 2>&1
 	grep -Eq "FAIL +settings.pin_edges" $(BUILD)/case_pin_side.log

@@ -6,6 +6,7 @@
 # so the centre of the clip names the window.
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -39,6 +40,21 @@ def window_of(path, die_width, die_height):
     return column, row
 
 
+def drc_verdict(run):
+    try:
+        with open(os.path.join(run, "report.json")) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError):
+        return "unread"
+    checks = report.get("checks", [])
+    if isinstance(checks, dict):
+        checks = [dict(check, name=name) for name, check in checks.items()]
+    for check in checks:
+        if check.get("name") == "drc":
+            return check.get("status", "unread")
+    return "missing"
+
+
 def main():
     parser = argparse.ArgumentParser(description="DRC windows covered by sampled deck runs.")
     parser.add_argument("--die", nargs=2, type=float, default=[216.0, 110.16], metavar=("WIDTH", "HEIGHT"))
@@ -65,10 +81,14 @@ def main():
         if len(windows) != len(paths):
             print(f"FAIL {run}: {len(paths)} windows name only {len(windows)} places")
             failed = True
+        verdict = drc_verdict(run)
+        if verdict != "pass":
+            print(f"FAIL {run}: the drc check's verdict is {verdict}")
+            failed = True
         new = windows - set(covered)
         for window in windows:
             covered.setdefault(window, run)
-        print(f"{run}: {len(paths)} windows, {len(new)} new, {len(covered)} of {COLUMNS * ROWS} covered")
+        print(f"{run}: drc {verdict}, {len(paths)} windows, {len(new)} new, {len(covered)} of {COLUMNS * ROWS} covered")
 
     # MAP
     # North at the top; each window shows # when some run checked it.
