@@ -119,3 +119,77 @@ Second review
      - The core keeps a per-frame error flag for the beats, cleared at the next start. The fabric
        keeps a sticky ``FORMAT_ERROR`` event that only software clears.
      - ``malformed``
+
+Speed grade review
+------------------
+
+The speed grade at 1.25 GHz (level ``rdi_1250``) was reviewed against the requirements, the plan's
+speed-grade section, both levels' limits and release 1.0's records. The port budgets at 800 ps, the
+crossings bound, hold, the cell figure, the frame goal and the loop budget came out clean. Rows G1
+to G4 are the review's findings. Rows G5 to G8 are risks of this work that the trial and the first
+layout of the grade showed or that we added on reading them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade draws more current, so its IR drop grows past release 1.0's, and the SoC's own
+       drop grows with the current too. The sum on VDD would pass 3% while each level passes alone.
+     - high
+     - The block's drop stays at or below release 1.0's 12.7 mV (VDD) and 9.3 mV (VSS) with the same
+       bumps, feed points and M9 straps. The grade has twice the M7 and M8 straps of release 1.0.
+       doc/integration.rst gives the grade's current per rail.
+     - runs/r13_grade_fixes.rst (grid trials), runs/r14_grade_signoff.rst
+   * - G2
+     - A rebuilt core tree moves the hold slack between the clocks in shift mode, from which the SoC
+       takes 31 ps between the two clock pins. The grade's first layout read 30.6 ps from fabric to
+       core against release 1.0's 31.2 ps.
+     - medium
+     - The grade's repairs hold the two directions to at least 47.1 ps and 31.2 ps at FF.
+     - ``make grade-shift-crossing-hold``, failing on ``shift-crossing-hold-case``;
+       runs/r14_grade_signoff.rst
+   * - G3
+     - A parameter or edit in shared RTL or flow files moves level ``rdi``'s netlist, placement or
+       views, so the released views and record no longer match a rebuild.
+     - medium
+     - Every released RTL file is unchanged, and the grade is selected only by its own design
+       description and settings file. ``make released-def`` fails unless ``rdi`` rebuilds to release
+       1.0's final DEF byte for byte.
+     - ``make released-def``, failing on ``released-def-case``
+   * - G4
+     - A window stated in core cycles, events lost within 16 core cycles of a core reset, no longer
+       covers the 13.3 ns that it stands for at 1.25 GHz (16.6 cycles).
+     - low
+     - doc/interface.rst states the window in ns and in cycles of both clocks.
+     - Not tested: the locked testbench does not reach this window.
+   * - G5
+     - The pin placer places the pins from the netlist, so a new netlist moves them. The grade's first
+       floorplan moved 465 of the 489 pins.
+     - high
+     - The grade's floorplan places every signal pin where handoff/rdi.lef has it.
+     - ``make grade-same-pins``, failing on ``same-pins-case``
+   * - G6
+     - Both grades' views name the cell and the libraries ``rdi``, so a top that reads both folders
+       takes whichever comes last.
+     - low
+     - The grades' views stand in separate folders (handoff/ and handoff/rdi_1250/), and
+       doc/integration.rst tells the SoC to read one folder per build.
+     - doc/integration.rst
+   * - G7
+     - The shift-mode hold repair adds delay on crossing paths that functional mode bounds by one
+       core period, 800 ps now.
+     - low
+     - The bound is timed in every sign-off run of the grade.
+     - sign-off ``slack`` and ``constrained``, runs/r14_grade_signoff.rst
+   * - G8
+     - The drc check samples 53 of the die's 264 windows, so a fault elsewhere stays unseen.
+     - low
+     - Seeded runs of the check on each grade's release layout, recorded with the windows they
+       covered together.
+     - runs/r15_drc_seeds.rst

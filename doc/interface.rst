@@ -28,7 +28,7 @@ to a clock comes straight from a register of that clock.
      - in
      - 1
      -
-     - Core clock, 1.125 GHz
+     - Core clock, 1.125 GHz (release 1.0) or 1.25 GHz (speed grade)
    * - ``core_rst_n``
      - in
      - 1
@@ -312,8 +312,9 @@ shows at the next read.
      - an abort ended a capture
 
 Events of the core reach ``EVENTS`` about four fabric cycles after they happen in the core. A reset
-of either domain never sets an event. Events that the core raises within 16 core cycles before a core
-reset may be lost.
+of either domain never sets an event. Events that the core raises within about 13.3 ns
+before a core reset may be lost, which is 15 core cycles at 1.125 GHz and 17 at 1.25 GHz. The
+testbench does not reach this window.
 
 Commands and configuration
 --------------------------
@@ -408,8 +409,9 @@ frame starts, so software clearing ``FORMAT_ERROR`` never changes it.
 Throughput
 ~~~~~~~~~~
 
-With 32 hypotheses and ``det_tready`` held high, the block takes at most 33,750 core cycles (30 us)
-from the cycle that takes the last beat of chirp 31 to the cycle that sends the last detection beat.
+With 32 hypotheses and ``det_tready`` held high, the block takes at most 33,750 core cycles from the
+cycle that takes the last beat of chirp 31 to the cycle that sends the last detection beat. That is
+30 us at 1.125 GHz and 27 us at 1.25 GHz, so both grades fit the 30 us scan flyback.
 The passes alone take ``ceil(H / LANES) * 4096`` cycles.
 
 Resets
