@@ -29,6 +29,12 @@ global_connect
 # Every switching port meets a buffer, so that the block's pins see one known load and drive. The
 # buffers are kept from later repairs, which would otherwise take some out again.
 buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -40,6 +46,39 @@ foreach bterm [[ord::get_db_block] getBTerms] {
       set_dont_touch [get_cells [$inst getName]]
     }
   }
+}
+
+# A level may also put each port's own buffer at its pin. Timing-driven placement buffers some ports
+# itself and places that buffer near the logic, up to 60 um from the pin, and a driver outside then
+# sees the long port net through its resistance, which no timing view models. The port net is then
+# kept from later repairs, which would otherwise rebuffer it.
+if {$port_buffers_at_pins} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match "BUF*" [$master getName]]} {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr moved
+  }
+  puts "Port buffers: $moved placed at their pins"
 }
 
 # REPAIR AND LEGALIZE
