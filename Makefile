@@ -23,12 +23,16 @@ DESIGN := design.json
 FUNC_SDC := constraints/rdi_func.sdc
 HANDOFF_COMMITTED := handoff
 LEVEL_FLOW_CONFIG :=
+UNIT_IMAGE := runs/units.png
 else
 BUILD := build/$(LEVEL)
 DESIGN := designs/$(LEVEL).json
 FUNC_SDC := constraints/$(LEVEL)_func.sdc
 HANDOFF_COMMITTED := handoff/$(LEVEL)
 LEVEL_FLOW_CONFIG := flow/$(LEVEL).tcl
+UNIT_IMAGE := runs/units_$(LEVEL).png
+# The grade keeps the outline that was fixed from release 1.0's netlist at RTL freeze.
+OUTLINE_NETLIST := build/synth/rdi.v
 endif
 
 # DESIGN
@@ -236,7 +240,7 @@ unit-table: $(UNIT_NETLIST)
 
 unit-picture: $(UNIT_DEF) $(UNIT_LAYOUT_NETLIST)
 	$(PYTHON) scripts/unit_picture.py $(UNIT_LIBS) --lefs '$(strip $(UNIT_LEFS))' --def $(UNIT_DEF) \
-	  --netlist $(UNIT_LAYOUT_NETLIST) --image runs/units.png --out $(UNIT_DIR)/layout.txt
+	  --netlist $(UNIT_LAYOUT_NETLIST) --image $(UNIT_IMAGE) --out $(UNIT_DIR)/layout.txt
 
 # The unit table must fail on a cell without a Liberty area, on an instance named twice, which
 # leaves the totals short, and on pins connected by position.
@@ -440,7 +444,9 @@ endif
 
 own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(LEVEL_CHECKS)
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
-	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(FINAL_DEF) openroad -exit scripts/check_floorplan.tcl
+	$(if $(OUTLINE_NETLIST),$(MAKE) LEVEL=rdi synth)
+	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(FINAL_DEF) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
+	  openroad -exit scripts/check_floorplan.tcl
 	env $(LAYOUT_SETTINGS) CLOCK_MODES='func $(CURDIR)/$(FUNC_SDC) shift $(CURDIR)/$(SHIFT_SDC)' \
 	  openroad -exit -no_init scripts/clock_report.tcl
 
@@ -460,7 +466,9 @@ check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 floorplan-check: $(PLACED)
-	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(PLACED) openroad -exit scripts/check_floorplan.tcl
+	$(if $(OUTLINE_NETLIST),$(MAKE) LEVEL=rdi synth)
+	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(PLACED) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
+	  openroad -exit scripts/check_floorplan.tcl
 
 # Each own check must fail on its bad case.
 cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case scan-enable-case handoff-case \

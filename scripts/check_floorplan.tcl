@@ -90,25 +90,39 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {abs($aspect - 2.0) <= 2.0 * $aspect_tolerance}] outline.aspect \
   [format "core %.3f x %.3f um, width over height %.4f" [um [$core dx]] [um [$core dy]] $aspect]
 
-# The starting utilization counts the synthesized netlist, before scan and repair.
-set netlist_area 0.0
-set netlist_cells 0
-set handle [open $netlist]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_]\S*)\s*\($} $line -> master_name instance]} {
-    set master [$db findMaster $master_name]
-    if {$master ne "NULL"} {
-      set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-      incr netlist_cells
+# The starting utilization counts the synthesized netlist, before scan and repair. The outline was
+# fixed from the netlist at RTL freeze, and a level that keeps a frozen outline names that netlist
+# (OUTLINE_NETLIST); its own netlist is then reported beside it.
+proc netlist_area {path} {
+  set area 0.0
+  set cells 0
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_]\S*)\s*\($} $line -> master_name instance]} {
+      set master [$::db findMaster $master_name]
+      if {$master ne "NULL"} {
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr cells
+      }
     }
   }
+  close $handle
+  return [list $area $cells]
 }
-close $handle
+
+set outline_netlist [flow_setting OUTLINE_NETLIST $netlist]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+lassign [netlist_area $outline_netlist] netlist_area netlist_cells
 set utilization [expr {100.0 * $netlist_area / $core_area}]
 result [expr {abs($utilization - 48.0) <= $utilization_tolerance}] outline.utilization \
-  [format "%.2f %% of %.1f um2 from %d cells and macros of the netlist (48 +- %.1f)" \
-  $utilization $core_area $netlist_cells $utilization_tolerance]
+  [format "%.2f %% of %.1f um2 from %d cells and macros of %s (48 +- %.1f)" \
+  $utilization $core_area $netlist_cells [string map [list $flow_root/ ""] $outline_netlist] \
+  $utilization_tolerance]
+if {[file normalize $outline_netlist] ne [file normalize $netlist]} {
+  lassign [netlist_area $netlist] own_area own_cells
+  puts [format "INFO  this level's netlist: %.2f %% from %d cells and macros on the same outline" \
+    [expr {100.0 * $own_area / $core_area}] $own_cells]
+}
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
