@@ -512,7 +512,7 @@ LAYOUT_SETTINGS = SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/$(
 
 # $(call layout_stage,NAME,SCRIPT,INPUTS,OUTPUT,RUNNER)
 define layout_stage
-$(STAMPS)/$(1).sha256: $(3) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl flow/checks.tcl $(2) tools/flow.mk $(LAYOUT_CHECK_HOOK) FORCE
+$(STAMPS)/$(1).sha256: $(3) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/checks.tcl $(2) tools/flow.mk $(LAYOUT_CHECK_HOOK) FORCE
 	$$(call stamp,$$(LAYOUT_VERSION) $$(LAYOUT_SETTINGS))
 
 $(4): $(STAMPS)/$(1).sha256
@@ -528,7 +528,7 @@ $(eval $(call layout_stage,finish,flow/finish.tcl,$(ROUTED),$(FINAL_DEF)))
 
 # The ECO repairs what extraction shows on the routed design and writes the final views again. Its
 # stamp follows the routed database, not the final views that it rewrites.
-$(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl flow/finish.tcl flow/eco.tcl tools/flow.mk FORCE
+$(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/finish.tcl flow/eco.tcl tools/flow.mk FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
 
 $(ECO_DONE): $(STAMPS)/eco.sha256 | $(FINAL_DEF)

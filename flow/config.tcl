@@ -90,7 +90,10 @@ set scan_enable_fanout 24
 set sync_first_stage {(^|[./])stage1(\$\S*|_reg)?$}
 
 # POWER GRID
-# The straps below M9 that a level may strengthen; the rest of the grid is in the floorplan script.
+# The core straps from M5 to M8, which a level may strengthen; the rest of the grid is in the
+# floorplan script.
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_straps {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0}
 set m8_straps {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0}
 

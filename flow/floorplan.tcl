@@ -232,8 +232,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 {*}$m5_straps
+add_pdn_stripe -grid core -layer M6 {*}$m6_straps
 add_pdn_stripe -grid core -layer M7 {*}$m7_straps
 # M8 carries the current across the bank rows to the VSS and VDD straps of M9, so its straps
 # stand every 5.4 um, and M9 takes the largest width that the M8 rules allow.

@@ -16,6 +16,10 @@ set port_buffers_at_pins 1
 # M8 every 5.4 um at 1.7 um, the widest that keeps 1.0 um between the two nets.
 set m7_straps {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0}
 set m8_straps {-width 1.7 -spacing 1.0 -pitch 5.4 -offset 4.0}
+# Row ends beside the banks reach the grid only through the M5 straps of the channels, and a clock
+# buffer there dropped 10.9 mV on VSS with M5 every 5.4 um. M5 every 2.7 um halves the rail run to
+# the nearest strap.
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 
 # SHIFT-MODE HOLD BETWEEN THE CLOCKS
 # The SoC takes up to 31 ps between the two clock pins in shift mode out of release 1.0's hold
