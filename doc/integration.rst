@@ -438,7 +438,8 @@ tools/README.rst lists the tools that run the steps.
 - ``make handoff-views`` copies the five views into handoff/ to be committed.
 - ``make handoff-check`` reads the committed views back as an integrator reads them and fails on a
   pin off its edge or layer, an abstract of another size than the die, a missing arc, or a port
-  outside the tolerance (2.5 ps better, 25 ps worse at setup, 15 ps worse at hold).
+  outside the tolerance: 2.5 ps better, or worse by more than a tenth of the layout's largest clock
+  latency (26.1 ps at SS and 15.5 ps at FF on release 1.0's layout).
   ``make handoff-case`` shows it failing on a damaged copy.
 - ``make signoff`` runs the sign-off command. Its rebuilt check compares each of the five committed
   views with its rebuilt copy in build/handoff (``[[rebuilt]]`` in signoff/rdi.toml) and fails when

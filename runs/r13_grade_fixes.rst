@@ -95,4 +95,60 @@ unchanged. scripts/shift_crossing_hold.tcl, on a layout with release 1.0's grid:
 Of the paths in that direction, 40 were under 42 ps before the repair, so it added only a few
 buffers. Setup after the ECO stage went from +18.2 to +12.7 ps on that layout.
 
-The final layout of the grade has all three fixes (r14).
+Port buffers
+------------
+
+The grade's first read-back of its views (``make grade-handoff-check``) failed on two kinds of port:
+
+::
+
+   FAIL func setup: pcw_out_data[48] reads 25.49 ps worse in the view (block 760.85, view 735.36)
+   FAIL func hold: ctrl_wdata[5] reads 3.13 ps better in the view (block 22.44, view 25.57)
+
+The outputs read worse by the credit that the block's timing takes for the clock path shared with
+the reference register. The check's reason bounds that by a tenth of the largest clock latency, but
+it held a fixed 25 ps taken from release 1.0. The check now measures the latency on each layout
+(26.1 ps at SS on release 1.0, 27.6 ps on the grade), and release 1.0's read-back still passes.
+
+The input reads better because timing-driven placement buffers that port itself and places the
+buffer near the logic, 58 um from the pin, and the view's pin is one lumped capacitance where the
+block's driver sees the long port net through its resistance. Keeping the port nets from later
+repairs alone changed nothing, since the buffer is placed before the repairs. The grade now puts
+each port's buffer at its pin after placement (``port_buffers_at_pins``) and then keeps the port
+net. The longest port net fell from 61.5 um to 17.3 um, no input reads more than 0.14 ps better,
+and setup after the ECO stage went from +16.3 to +19.6 ps.
+
+Grid, second step
+-----------------
+
+With the port buffers at their pins, the whole run gave VDD 12.1 mV and VSS 10.9 mV, over release
+1.0's 9.3 mV on VSS. The worst point of both rails was one clock leaf buffer,
+``clkbuf_leaf_4_core_clk``, at (53.7, 69.4) um, at the west end of a row beside bank 1. Every other
+region stayed under 9 mV. The core's M5 straps stop at the banks' halos, so such a row end reaches
+the grid through the nearest M5 strap of the channel, up to 3.3 um away along the rails. Two more
+grids were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - Setup after the ECO stage
+   * - grid a, as in the whole run
+     - 12.1 mV
+     - 10.9 mV
+     - +19.6 ps
+   * - c1: grid a with M5 every 2.7 um
+     - 7.5 mV (1.06%)
+     - 5.9 mV (0.85%)
+     - +24.7 ps
+   * - c2: c1 with M6 every 2.7 um
+     - 6.5 mV
+     - 4.9 mV
+     - +22.0 ps
+
+c1 removes the hot spot, and the worst point of both rails is then the detection buffer at the east
+edge. It costs less of M6 than c2 and leaves enough margin, so c1 is the grade's grid.
+
+The final layout of the grade has all of these fixes (r14).
