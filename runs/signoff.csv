@@ -15,3 +15,19 @@ rdi,setup_slack_ns,0.032536
 rdi,synth_cells,34268
 rdi,timed_endpoints,34280
 rdi,wire_length_um,273522
+rdi_1250,bench_frame_cycles,24736
+rdi_1250,bench_process_end_ns,23157.6
+rdi_1250,bench_process_start_ns,3368.8
+rdi_1250,cell_area_um2,6128.19
+rdi_1250,core_area_um2,22404.2
+rdi_1250,die_area_um2,23794.6
+rdi_1250,excepted_endpoints,236
+rdi_1250,exceptions,9
+rdi_1250,hold_slack_ns,0.008489
+rdi_1250,max_delays_ns,0.8
+rdi_1250,period_ns,0.8
+rdi_1250,power_mw,64.4494
+rdi_1250,setup_slack_ns,0.027559
+rdi_1250,synth_cells,35293
+rdi_1250,timed_endpoints,34280
+rdi_1250,wire_length_um,278968
