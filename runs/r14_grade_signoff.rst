@@ -60,7 +60,7 @@ record``. The own checks all passed.
      - 24.2 ps, 27.4 ps
    * - SLVT share of cells
      - 11.8%
-     - 14.3%
+     - not read
      - 14.5%
    * - Cell area (sign-off)
      - 5,959.9 um2
