@@ -450,10 +450,11 @@ own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(
 	env $(LAYOUT_SETTINGS) CLOCK_MODES='func $(CURDIR)/$(FUNC_SDC) shift $(CURDIR)/$(SHIFT_SDC)' \
 	  openroad -exit -no_init scripts/clock_report.tcl
 
-# The continuous-integration run: the sign-off command on the sources, the flow through
-# placement with its own checks, equivalence of the placed netlist, the early sign-off run on the
-# placed design, each own check seen to fail on its bad case, and the read-back of the committed
-# hand-off views. The scan enable case and the read-back take the flow on to the final layout.
+# The continuous-integration run, for each level: the sign-off command on the sources, the flow
+# through placement with its own checks, equivalence of the placed netlist, the early sign-off run
+# on the placed design and the read-back of the committed hand-off views, which takes the flow on to
+# the final layout. Level rdi adds the four-state reset check, each own check seen to fail on its
+# bad case and the released-DEF check; the grade adds the same-pins check of its committed abstract.
 ifeq ($(LEVEL),rdi)
 ci: check place floorplan-check equiv early xprop cases handoff-check released-def grade-ci
 	@echo "CI targets made: $^"

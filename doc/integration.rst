@@ -5,7 +5,9 @@ Tambov-RDI is one flat ASAP7 block, ``rdi``, with a die of 216.00 x 110.16 um, e
 SRAMs, a detection-buffer SRAM and two asynchronous clocks. The SoC carries four instances of it and
 builds them in from the hand-off views below. Ports, registers and their behaviour are given in
 doc/interface.rst, and the floorplan and power grid are derived in doc/plan.rst. Each figure here
-names the run record that holds it.
+names the run record that holds it. The block comes in two speed grades, release 1.0 at 1.125 GHz and
+the speed grade at 1.25 GHz, with the same pins. The sections below describe release 1.0, and the
+last one gives what differs in the speed grade.
 
 Hand-off views
 --------------
@@ -447,3 +449,103 @@ tools/README.rst lists the tools that run the steps.
 
 The views hold no date or path. Three rebuilds, at eight and two threads and into another folder,
 gave byte-equal views (runs/r09_handoff_readback.rst).
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The speed grade, level ``rdi_1250``, runs the core clock at 1.25 GHz (800 ps) for the SoC's variant
+with a 2.5 GS/s ADC. It is the same RTL as release 1.0, and it drops into the same SoC floorplan: its
+die, its pins and its M9 straps are those of handoff/rdi.lef, and ``make grade-same-pins`` holds the
+grade's abstract to that file, die, pin names, directions, layers and shapes. Its views stand in
+handoff/rdi_1250/ with the same five names. Both grades call the cell and the libraries ``rdi``, so
+a build of the SoC reads one of the two folders, never both.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (handoff/)
+     - Speed grade (handoff/rdi_1250/)
+   * - ``core_clk`` period
+     - 888.89 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
+   * - Bound on crossings and asynchronous resets in func mode
+     - 889 ps
+     - 800 ps
+   * - Power in the processing window (estimate)
+     - 56.7 mW, SRAMs 28.8 mW
+     - 64.4 mW, SRAMs 31.9 mW
+   * - Current per rail (estimate)
+     - 81 mA
+     - 92 mA
+   * - Block's IR drop with the bump model, VDD and VSS (estimate)
+     - 12.7 mV, 9.3 mV
+     - 7.4 mV, 5.9 mV
+   * - M8 straps of each net
+     - 1.6 um, every 10.8 um
+     - 1.7 um, every 5.4 um
+   * - M7 and M5 straps of each net
+     - every 10.8 um and 5.4 um
+     - every 5.4 um and 2.7 um
+   * - Stream ports: input ``-max``, ``-min``; output ``-max``, ``-min`` (ps)
+     - 596.78, 128.07; 151.19, -148.26
+     - 606.29, 130.41; 142.76, -152.55
+   * - Register port and bus: input ``-max``, ``-min``; output ``-max``, ``-min`` (ps)
+     - 1001.17 (bus 921.17), 90.32; 684.16 (bus 604.16), -104.53
+     - 995.34 (bus 915.34), 87.04; 690.19 (bus 610.19), -101.22
+   * - Shift-mode hold between the clocks at FF, core to fabric and back
+     - 47.1 ps, 31.2 ps
+     - 65.1 ps, 62.0 ps
+
+The grade's drop is below release 1.0's on both rails, although its current is 14% higher, because
+its grid below M9 has twice the M5, M7 and M8 straps (plan, "Speed grade at 1.25 GHz"). The share of
+the 3% budget left to the SoC in the "Power" section therefore stands for both grades: 8.3 mV on VDD
+and 11.7 mV on VSS. The SoC's own drop grows with the grade's 92 mA a rail, which its share must
+cover. The top sees the M8 straps of the grade at twice the density, which matters to nobody since
+the abstract obstructs M8 over the whole outline.
+
+The port budgets are in ps and unchanged, so the grade's resolved delays in its hand-off SDC differ
+from release 1.0's only by the clock arrival at the reference registers of its own tree. At 800 ps
+the budgets leave less inside the block. The worst slacks that the grade's views give, at SS for
+setup and at FF for hold, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, func
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Stream inputs (35)
+     - 27.28
+     - 19.30
+   * - Stream outputs (52)
+     - 228.89
+     - 18.82
+   * - Register port inputs (24)
+     - 395.69
+     - 14.85
+   * - Register port outputs (34)
+     - 385.32
+     - 21.41
+   * - Bus inputs (144)
+     - 704.16
+     - 8.59
+   * - Bus outputs (144)
+     - 638.46
+     - 23.53
+
+In shift mode the two clock pins must still come from the tester's one scan clock. The grade's
+hold slacks between the clocks at FF are at or above release 1.0's, so the top may bring the two
+clock pins within 31 ps of each other for either grade, less its own hold margin. The grade's own
+check of this (``make grade-shift-crossing-hold``) reads the final layout and fails below release
+1.0's figures.
+
+Each port's buffer stands at its pin in the grade, so a driver at the top sees a short port net.
+The read-back of the grade's views passed with every input within 0.14 ps of the block's own timing,
+outputs up to 25.7 ps worse at setup and 14.0 ps worse at hold, and the resets read 210 ps better as
+in release 1.0, for the same reason. What the views leave unchecked is as stated above.
+
+The grade's figures come from runs/r14_grade_signoff.rst, and the grade's own release run rebuilt
+them from a clean checkout (runs/r16_release_1_1.rst).

@@ -6,7 +6,8 @@ constraints, 5% derates and the specification's uncertainty: from the router's o
 placement, and from the sign-off command on extracted parasitics for the routed runs. Hold at
 placement is with ideal clocks. Overflow is the global router's at the end, DRC the router's
 violations after detailed routing. Area is standard cells without macros. The sign-off figures of
-the last recorded run are in signoff.csv.
+the last recorded run of each level are in signoff.csv. Rows r01 to r10 are release 1.0 (level
+``rdi``, 888.89 ps), rows r11 on the speed grade (level ``rdi_1250``, 800 ps) and release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,44 @@ the last recorded run are in signoff.csv.
      - 0
      - 5,960
      - r10_release.rst
+   * - r11
+     - 58850cb
+     - speed grade: synthesis and placement at 800 ps, path classes
+     - +24.5
+     - 0
+     - n/a (ideal clocks)
+     - not run
+     - not run
+     - 5,953 placed
+     - r11_trial_800.rst
+   * - r12
+     - 58850cb
+     - speed grade: whole sign-off run, FAIL (rebuilt, record: nothing to compare yet)
+     - +23.9 (sign-off)
+     - 0
+     - +9.1 (FF)
+     - not recorded
+     - 0
+     - 6,054
+     - r12_grade_first_signoff.rst
+   * - r13
+     - ab105b2 to eac71f7
+     - speed grade: trial layouts for pins, grid, port buffers and shift-mode hold, with power and
+       IR drop by the sign-off command
+     - +12.7 to +24.7 (router's estimate)
+     - 0
+     - +8.1 to +9.7 (router's estimate)
+     - not recorded
+     - 0
+     - n/a
+     - r13_grade_fixes.rst
+   * - r14
+     - 2e39516
+     - speed grade: whole sign-off run, PASS, recorded
+     - +27.6 (sign-off)
+     - 0
+     - +8.5 (FF)
+     - 0 short, 1 edge over the derated capacity
+     - 0
+     - 6,128
+     - r14_grade_signoff.rst
