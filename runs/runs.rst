@@ -173,3 +173,23 @@ the last recorded run of each level are in signoff.csv. Rows r01 to r10 are rele
      - 0
      - 6,128
      - r14_grade_signoff.rst
+   * - r15
+     - 2e39516 (GDS of r10 and r14)
+     - seeded runs of the drc check on both grades' release layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every run
+     - n/a
+     - r15_drc_seeds.rst
+   * - r16 release
+     - addb622
+     - clean-checkout make signoff and make grade-signoff, the release bars of both grades
+     - +32.5, +27.6 (sign-off)
+     - 0
+     - +8.7, +8.5 (FF)
+     - as r10 and r14
+     - 0
+     - 5,960, 6,128
+     - r16_release_1_1.rst
