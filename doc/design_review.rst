@@ -193,3 +193,72 @@ layout of the grade showed or that we added on reading them.
      - Seeded runs of the check on each grade's release layout, recorded with the windows they
        covered together.
      - runs/r15_drc_seeds.rst
+
+Functional ECO 1
+----------------
+
+The plan's section on the frame-number ECO was read against the released interface, the frame
+control, detection and register RTL, the released ECO and scan stages and both sign-off
+configurations. Rows E1 to E5 are faults of the plan. F1 and F2 are faults of the release 1.1
+repository that the ECO depends on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A register cleared to 0 by a core reset and counting accepted starts reads 1 during the first
+       frame's drain, while the plan called that frame 0.
+     - high
+     - A core reset sets ``FRAME`` to 255 and each accepted start adds one, so frames count from 0.
+     - ``resets`` and the other runs of the patched bench, which check the first frame after each
+       core reset; the unit bench's check right after reset
+   * - E2
+     - Outputs that were constant have no port buffer, so new switching outputs would fail the
+       buffer rule and, on the speed grade, a long port net would move the views from the block.
+     - medium
+     - The premise does not hold for these layouts: the flow buffered every output, and bits 63:49
+       each have a ``BUFx2`` fed by one tie cell. The ECO drives the eight buffers of bits 63:56 from
+       the new logic and adds none. They stand about 11 um of wire from their pins on both grades,
+       inside the speed grade's longest port net of 17 um.
+     - sign-off ``electrical`` and the hand-off read-back of each ECO level
+   * - E3
+     - The wrap from 255 to 0 needs 256 frames, about 1.6 million cycles, which the bench's twelve
+       runs under 40 s can't hold.
+     - medium
+     - The top bench checks ``FRAME`` on every beat within its twelve runs, and a unit bench of the
+       patched frame control runs several hundred short frames.
+     - ``make frame-number-unit``, failing on ``frame-number-case`` (a count modulo 255)
+   * - E4
+     - A ``FRAME`` flip-flop on a leaf under the detection unit's clock gate resets but never counts,
+       since that gate is closed while the core is idle and starts are taken only then.
+     - medium
+     - The new flip-flops take the leaf of a detection output register bit that no clock gate
+       drives, and the clock report holds them within 30 ps of the port registers' mean in both
+       modes.
+     - the clock report of each ECO level, and the patched bench on the ECO netlist (sign-off
+       ``gatesim``)
+   * - E5
+     - An ECO configuration that includes its grade's locked limits fails the lock check, and one
+       that includes both repeats every key.
+     - low
+     - Each ECO configuration includes the locked limits file of its own name only.
+     - sign-off ``lock`` in CI for both ECO levels
+   * - F1
+     - ``make signoff`` signed off level ``rdi`` alone, while a clean checkout must rebuild and sign
+       off every level.
+     - medium
+     - ``make signoff`` takes the four levels in turn, one sign-off run at a time, and fails if any
+       level fails. ``make LEVEL=NAME signoff`` takes one level.
+     - ``make signoff`` in the release run
+   * - F2
+     - Release 1.1's final DEF was not held, although the speed grade's ECO starts from it.
+     - medium
+     - ``make LEVEL=rdi_1250 released-def`` holds it to release 1.1's sha256 (091328fc...), as
+       ``released-def`` holds release 1.0's.
+     - CI, failing on ``make LEVEL=rdi_1250 released-def-case``

@@ -190,8 +190,9 @@ outside its fields read as 0.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5244_0n01
-     - 31:16 0x5244, 15:8 lane count ``LANES`` (n), 7:0 version 0x01
+     - 0x5244_0n01, 0x5244_0n02 from release 1.2
+     - 31:16 0x5244, 15:8 lane count ``LANES`` (n), 7:0 version: 0x01 in releases 1.0 and 1.1,
+       0x02 in release 1.2
    * - 0x04
      - ``COMMAND``
      - WO
@@ -400,11 +401,31 @@ stays busy until the last beat is taken.
      - Bin (0 to 127)
    * - 48
      - The frame's error flag
-   * - 63:49
+   * - 55:49
      - 0
+   * - 63:56
+     - ``FRAME``, the frame number, in release 1.2. Releases 1.0 and 1.1 send 0 here.
 
 The error flag is that of the frame whose detections the beat carries. It is cleared when the next
 frame starts, so software clearing ``FORMAT_ERROR`` never changes it.
+
+Frame number
+~~~~~~~~~~~~
+
+From release 1.2 (levels ``rdi_eco1`` and ``rdi_1250_eco1``) every beat carries the number of its
+frame, so that software gathering the detections of several blocks can tell which frame a run of 128
+beats belongs to after a dropped start, an aborted frame or a core reset.
+
+- A core reset sets ``FRAME`` to 255, and each start that the core accepts adds one, modulo 256. The
+  first frame after a core reset is therefore frame 0, and frame 255 is followed by frame 0.
+- A start that never reaches the core does not count: the fabric drops it while ``HANDSHAKE`` or
+  ``CORE_RESET`` is set, and refuses it for an invalid configuration. Neither does a start that the
+  core drops because it is busy, or a command still pending when the core leaves reset. Each of
+  these sets ``DROPPED`` or ``REFUSED``, never ``STARTED``.
+- A frame aborted in capture was accepted, so it counts, and its beats carry its number.
+- A fabric reset alone leaves ``FRAME`` unchanged.
+- ``FRAME`` changes only when a start is accepted, which needs the core idle, so all 128 beats of a
+  frame carry the same number.
 
 Throughput
 ~~~~~~~~~~
@@ -434,13 +455,15 @@ in reset. On release the logic leaves reset at the fourth or fifth edge after th
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles, clock running
      - Stops the frame in any phase and returns the core to idle with ``FLUSH`` set. Lanes, clock
-       gates, pipeline flags and the detection output are cleared. The chirp store and the detection
+       gates, pipeline flags and the detection output are cleared. From release 1.2 ``FRAME`` is set
+       to 255, so the next accepted start is frame 0. The chirp store and the detection
        buffer keep their contents, which no later frame reads before writing. A command that is pending
        when the core leaves reset is acknowledged and reported as ``DROPPED``. While it lasts,
        ``STATUS.CORE_RESET`` is set and the fabric drops every command.
    * - ``fabric_rst_n``
      - 16 ``fabric_clk`` cycles, clock running
-     - Returns the registers, ``EVENTS``, ``IRQ_ENABLE`` and ``ctrl_irq`` to their reset values. A
+     - Returns the registers, ``EVENTS``, ``IRQ_ENABLE`` and ``ctrl_irq`` to their reset values, and
+       leaves ``FRAME`` as it was. A
        command already sent goes on in the core: a frame that has started runs to its end, and its
        events after the fabric reset are reported. The snapshot stays as it was until ``HANDSHAKE``
        falls.
