@@ -16,7 +16,13 @@ SIGNOFF_HOME ?= /opt/signoff
 # rdi_1250) has its own design description, functional constraints, flow settings, build folder
 # and folder of committed hand-off views, so both grades build side by side from one checkout.
 # Shift mode runs at 100 MHz in both grades, so they share its constraints.
+# Release 1.2 makes the frame-number ECO on each grade's released layout (levels rdi_eco1 and
+# rdi_1250_eco1). An ECO level keeps its grade's constraints and flow settings, takes its RTL and
+# bench from the patched copy in build/eco1/src, and starts its layout from the grade's final
+# database as make rebuilds it.
 LEVEL ?= rdi
+ECO_LEVELS := rdi_eco1 rdi_1250_eco1
+BASE_LEVEL := $(patsubst %_eco1,%,$(LEVEL))
 ifeq ($(LEVEL),rdi)
 BUILD := build
 DESIGN := design.json
@@ -27,12 +33,16 @@ UNIT_IMAGE := runs/units.png
 else
 BUILD := build/$(LEVEL)
 DESIGN := designs/$(LEVEL).json
-FUNC_SDC := constraints/$(LEVEL)_func.sdc
+FUNC_SDC := constraints/$(BASE_LEVEL)_func.sdc
 HANDOFF_COMMITTED := handoff/$(LEVEL)
-LEVEL_FLOW_CONFIG := flow/$(LEVEL).tcl
+LEVEL_FLOW_CONFIG := $(if $(filter rdi,$(BASE_LEVEL)),,flow/$(BASE_LEVEL).tcl)
 UNIT_IMAGE := runs/units_$(LEVEL).png
 # The grade keeps the outline that was fixed from release 1.0's netlist at RTL freeze.
 OUTLINE_NETLIST := build/synth/rdi.v
+endif
+ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
+ECO_LEVEL := 1
+BASE_BUILD := $(if $(filter rdi,$(BASE_LEVEL)),build,build/$(BASE_LEVEL))
 endif
 
 # DESIGN
@@ -52,9 +62,34 @@ bench_name = re.sub(r"[^A-Za-z0-9.]+", "_", args.replace("+", "").strip())
 BENCH_RUNS := $(shell $(read_design) '" ".join($(bench_name) for args in d["bench"]["plusargs"])')
 bench_plusargs = $(shell $(read_design) '{$(bench_name): args for args in d["bench"]["plusargs"]}["$(1)"]')
 
+# PATCHED SOURCES
+# The ECO's change to the RTL, the model and the benches is one patch, applied to a copy of the
+# released files, which stay as they are. The patch must apply exactly, with no fuzz.
+ECO_PATCH := eco/frame_number.patch
+ECO_SRC := build/eco1/src
+ECO_RELEASED_SOURCES := $(wildcard rtl/*.sv tb/*.sv tests/idle/*.sv)
+
+$(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_RELEASED_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/idle $(ECO_SRC)/tests/
+	patch -d $(ECO_SRC) -p1 -F0 --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+eco-sources: $(ECO_SRC)/applied
+
+ifdef ECO_LEVEL
+$(filter $(ECO_SRC)/%,$(RTL_FILES) $(BENCH_FILES)): $(ECO_SRC)/applied ;
+endif
+
+# The unit bench of the frame number, with its bad case of the wrap.
+include tests/eco/frame_number.mk
+
 SHIFT_SDC := constraints/rdi_shift.sdc
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-EARLY_INPUT ?= $(BUILD)/flow/2_place.def
+# CI places no ECO level, so its early run takes the patched RTL's netlist.
+EARLY_INPUT ?= $(if $(ECO_LEVEL),$(BUILD)/synth/$(TOP).v,$(BUILD)/flow/2_place.def)
 
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
@@ -69,24 +104,37 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: grade drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes released-def released-def-case sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: grade eco1 grade-eco1 eco-sources level-signoff released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
-# Level rdi's make also builds the speed grade.
+# Level rdi's make also builds the speed grade and both ECO levels.
 ifeq ($(LEVEL),rdi)
-all: gds bench handoff grade
+all: gds bench handoff grade eco1 grade-eco1
 else
 all: gds bench handoff
 endif
 
-# SPEED GRADE
-# Each grade-NAME target is target NAME at level rdi_1250, such as make grade-signoff.
+# OTHER LEVELS
+# Each grade-NAME target is target NAME at level rdi_1250, such as make grade-signoff, each
+# eco1-NAME target is NAME at level rdi_eco1, and each grade-eco1-NAME is NAME at rdi_1250_eco1.
 GRADE := rdi_1250
 
 grade:
 	$(MAKE) LEVEL=$(GRADE) all
 
+eco1:
+	$(MAKE) LEVEL=rdi_eco1 all
+
+grade-eco1:
+	$(MAKE) LEVEL=rdi_1250_eco1 all
+
+grade-eco1-%:
+	$(MAKE) LEVEL=rdi_1250_eco1 $*
+
 grade-%:
 	$(MAKE) LEVEL=$(GRADE) $*
+
+eco1-%:
+	$(MAKE) LEVEL=rdi_eco1 $*
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -274,6 +322,8 @@ scan-enable-case: $(ECO_DONE)
 # The drc check samples 53 of the die's 264 windows, and each seed draws others. drc-seeds runs it
 # once a seed, each run in its own folder, and drc-windows gives the windows that the whole run and
 # the seeded runs checked together, with each run's verdict. A folder without windows must fail.
+# At an ECO level it also fails unless some run checked every window that holds a cell added by
+# the ECO.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8
 DRC_SEED_DIR := build/drc-seeds
 DRC_WINDOWS_CASE_DIR := $(BUILD)/drc-windows-case
@@ -284,7 +334,8 @@ drc-seeds: $(FINAL_GDS)
 	done
 
 drc-windows:
-	$(PYTHON) scripts/drc_windows.py $(wildcard build/signoff/$(LEVEL)) $(sort $(wildcard $(DRC_SEED_DIR)/$(LEVEL)-[0-9]*/))
+	$(PYTHON) scripts/drc_windows.py $(if $(ECO_LEVEL),--eco $(BASE_BUILD)/flow/final.def $(FINAL_DEF)) \
+	  $(wildcard build/signoff/$(LEVEL)) $(sort $(wildcard $(DRC_SEED_DIR)/$(LEVEL)-[0-9]*/))
 
 drc-windows-case:
 	rm -rf $(DRC_WINDOWS_CASE_DIR)
@@ -408,38 +459,64 @@ shift-crossing-hold-case: $(ECO_DONE)
 # shift, the read-back of the committed hand-off views, and the reports of the scan enable and the
 # SRAM paths), then the whole sign-off run on the final layout and the hand-off views, which its
 # rebuilt check compares with the committed ones.
-signoff: $(FINAL_GDS) own-checks handoff
+# make signoff at level rdi takes every level in turn, one sign-off run at a time since each run
+# takes about 30 GB. It goes on past a level that fails, and fails at the end if any level did.
+# level-signoff, or signoff at another level (make grade-signoff), takes one level.
+SIGNOFF_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1
+
+level-signoff: $(FINAL_GDS) own-checks handoff
 	signoff run $(SIGNOFF_CONFIG)
 
-# RELEASE 1.0 UNCHANGED
-# Level rdi must rebuild to release 1.0's final DEF, byte for byte, although the speed grade
-# shares the repository with it. A copy with one cell moved by one site must fail the check.
-RELEASED_DEF_SHA256 := 255b377d806d51dec9e21f0ec635780f14e5b90bdc0ef644038074c923244137
-RELEASED_DEF_CASE_DIR := build/released-def-case
+ifeq ($(LEVEL),rdi)
+signoff:
+	failed=; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) LEVEL=$$level level-signoff || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED AT:$$failed"; false; fi; \
+	echo "SIGN-OFF PASSED AT: $(SIGNOFF_LEVELS)"
+else
+signoff: level-signoff
+endif
+
+# RELEASED LAYOUTS UNCHANGED
+# Level rdi must rebuild to release 1.0's final DEF and level rdi_1250 to release 1.1's, byte for
+# byte, although later levels share the repository with them and the ECO levels start from them. A
+# copy with one cell moved by one site must fail the check.
+RELEASED_DEF_SHA256_rdi := 255b377d806d51dec9e21f0ec635780f14e5b90bdc0ef644038074c923244137
+RELEASED_DEF_SHA256_rdi_1250 := 091328fcd5c42f06a2e9a5092bfacdd3287af2151e58e992591c82711bc7b393
+RELEASED_DEF_SHA256 := $(RELEASED_DEF_SHA256_$(LEVEL))
+RELEASED_DEF_CASE_DIR := $(BUILD)/released-def-case
 
 # $(call check_released_def,DEF)
 define check_released_def
 sha=$$(sha256sum < $(1) | cut -d' ' -f1); \
-if [ "$$sha" = $(RELEASED_DEF_SHA256) ]; then echo "RELEASED DEF PASS: $(1)"; \
-else echo "RELEASED DEF FAIL: $(1) has sha256 $$sha, release 1.0 has $(RELEASED_DEF_SHA256)"; false; fi
+if [ -z "$(RELEASED_DEF_SHA256)" ]; then echo "RELEASED DEF FAIL: level $(LEVEL) has no released DEF"; false; \
+elif [ "$$sha" = "$(RELEASED_DEF_SHA256)" ]; then echo "RELEASED DEF PASS: $(1)"; \
+else echo "RELEASED DEF FAIL: $(1) has sha256 $$sha, the release has $(RELEASED_DEF_SHA256)"; false; fi
 endef
 
-released-def: build/flow/6_eco.done
-	$(call check_released_def,build/flow/final.def)
+released-def: $(ECO_DONE)
+	$(call check_released_def,$(FINAL_DEF))
 
-released-def-case: build/flow/6_eco.done
+released-def-case: $(ECO_DONE)
 	rm -rf $(RELEASED_DEF_CASE_DIR)
 	mkdir -p $(RELEASED_DEF_CASE_DIR)
-	$(PYTHON) tests/cases/move_component.py build/flow/final.def $(RELEASED_DEF_CASE_DIR)/final.def
+	$(PYTHON) tests/cases/move_component.py $(FINAL_DEF) $(RELEASED_DEF_CASE_DIR)/final.def
 	! { $(call check_released_def,$(RELEASED_DEF_CASE_DIR)/final.def); } > $(RELEASED_DEF_CASE_DIR)/check.log
-	grep -q '^RELEASED DEF FAIL' $(RELEASED_DEF_CASE_DIR)/check.log
+	grep -q '^RELEASED DEF FAIL: .* has sha256 ' $(RELEASED_DEF_CASE_DIR)/check.log
 
-# Level rdi must also rebuild to release 1.0's final DEF; the grade must keep release 1.0's pins and
-# its shift-mode hold between the clocks.
+# Each released grade must rebuild to its release's final DEF. The speed grade and the ECO levels
+# must keep release 1.0's pins, and the speed grade and its ECO their shift-mode hold between the
+# clocks.
 ifeq ($(LEVEL),rdi)
 LEVEL_CHECKS := released-def
+else ifeq ($(LEVEL),rdi_1250)
+LEVEL_CHECKS := released-def same-pins shift-crossing-hold
+else ifeq ($(LEVEL),rdi_1250_eco1)
+LEVEL_CHECKS := same-pins shift-crossing-hold xprop
 else
-LEVEL_CHECKS := same-pins shift-crossing-hold
+LEVEL_CHECKS := same-pins xprop frame-number-unit
 endif
 
 own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(LEVEL_CHECKS)
@@ -453,17 +530,27 @@ own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(
 # The continuous-integration run, for each level: the sign-off command on the sources, the flow
 # through placement with its own checks, equivalence of the placed netlist, the early sign-off run
 # on the placed design and the read-back of the committed hand-off views, which takes the flow on to
-# the final layout. Level rdi adds the four-state reset check, each own check seen to fail on its
-# bad case and the released-DEF check; the grade adds the same-pins check of its committed abstract.
+# the final layout. Level rdi adds the four-state reset check and each own check seen to fail on its
+# bad case. Both grades check their released DEF, and the speed grade the pins of its committed
+# abstract. The ECO levels' layouts are made only by make signoff, so CI takes their sources (the
+# patch applied, lock, design, bench, coverage and mutants), the four-state reset check on the
+# patched copy and the early sign-off run on the patched RTL's netlist, and level rdi_eco1 the
+# unit bench of the frame number with its bad case.
 ifeq ($(LEVEL),rdi)
-ci: check place floorplan-check equiv early xprop cases handoff-check released-def grade-ci
+ci: check place floorplan-check equiv early xprop cases handoff-check released-def grade-ci eco1-ci grade-eco1-ci
 	@echo "CI targets made: $^"
+else ifeq ($(LEVEL),rdi_eco1)
+ci: check xprop early frame-number-unit frame-number-case
+	@echo "CI targets made at level $(LEVEL): $^"
+else ifdef ECO_LEVEL
+ci: check xprop early
+	@echo "CI targets made at level $(LEVEL): $^"
 else
-ci: check place floorplan-check equiv early handoff-check same-pins
+ci: check place floorplan-check equiv early handoff-check released-def released-def-case same-pins
 	@echo "CI targets made at level $(LEVEL): $^"
 endif
 
-check:
+check: $(if $(ECO_LEVEL),eco-sources)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 floorplan-check: $(PLACED)
@@ -527,6 +614,7 @@ $(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACED),$(CTS)))
 $(eval $(call layout_stage,route,flow/route.tcl,$(CTS),$(ROUTED)))
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(ROUTED),$(FINAL_DEF)))
 
+ifndef ECO_LEVEL
 # The ECO repairs what extraction shows on the routed design and writes the final views again. Its
 # stamp follows the routed database, not the final views that it rewrites.
 $(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/finish.tcl flow/eco.tcl tools/flow.mk FORCE
@@ -535,6 +623,45 @@ $(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL
 $(ECO_DONE): $(STAMPS)/eco.sha256 | $(FINAL_DEF)
 	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(LAYOUT_THREADS) $(call layout,flow/eco.tcl,$(@D)/eco.log)
 	sha256sum $(FINAL_DEF) > $@
+else
+# FUNCTIONAL ECO
+# An ECO level starts from its grade's final layout as make rebuilds it, whose final DEF the grade's
+# 6_eco.done records. The patch is derived from that layout's netlist and the patched RTL's netlist
+# (scripts/eco_patch.py), applied to the database with the new cells placed and routed
+# (flow/eco_frame.tcl), and the grade's timing ECO stage then repairs the result and writes the
+# final views.
+BASE_DONE := $(BASE_BUILD)/flow/6_eco.done
+ECO_PATCH_TCL := $(BUILD)/eco/patch.tcl
+FRAME_ODB := $(BUILD)/flow/5_frame.odb
+
+$(BASE_DONE): FORCE
+	$(MAKE) LEVEL=$(BASE_LEVEL) eco
+
+$(STAMPS)/eco-patch.sha256: $(BASE_DONE) $(NETLIST) scripts/eco_patch.py FORCE
+	$(call stamp,$(BASE_LEVEL))
+
+$(ECO_PATCH_TCL): $(STAMPS)/eco-patch.sha256
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_patch.py --released $(BASE_BUILD)/flow/final.v --patched $(NETLIST) \
+	  --out $@ --summary $(@D)/summary.txt
+
+$(STAMPS)/frame.sha256: $(BASE_DONE) $(ECO_PATCH_TCL) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco_frame.tcl tools/flow.mk FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
+
+$(FRAME_ODB): $(STAMPS)/frame.sha256
+	mkdir -p $(@D)/reports
+	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(LAYOUT_THREADS) FRAME_ECO_INPUT=$(CURDIR)/$(BASE_BUILD)/flow/final.odb \
+	  FRAME_ECO_PATCH=$(CURDIR)/$(ECO_PATCH_TCL) $(call layout,flow/eco_frame.tcl,$(@D)/frame.log)
+
+$(STAMPS)/eco.sha256: $(FRAME_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco.tcl flow/eco1_repair.tcl tools/flow.mk FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
+
+$(ECO_DONE): $(STAMPS)/eco.sha256
+	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_INPUT=$(CURDIR)/$(FRAME_ODB) \
+	  PRE_REPAIR_TIMING_TCL=$(CURDIR)/flow/eco1_repair.tcl \
+	  $(call layout,flow/eco.tcl,$(@D)/eco.log)
+	sha256sum $(FINAL_DEF) > $@
+endif
 
 $(STAMPS)/gds.sha256: $(ECO_DONE) scripts/stream_gds.py FORCE
 	$(call stamp,$(SYNTH_VT))

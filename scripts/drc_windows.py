@@ -40,6 +40,39 @@ def window_of(path, die_width, die_height):
     return column, row
 
 
+def components(path):
+    """Cell name, master and origin in um of every placed component of a DEF."""
+    cells = {}
+    units = None
+    inside = False
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                cells[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    if units is None or not cells:
+        raise ValueError(f"{path}: no units or no placed components")
+    return {name: (master, x / units, y / units) for name, (master, x, y) in cells.items()}
+
+
+def eco_windows(start, final, die_width, die_height):
+    """Windows that hold a cell of the final layout that its start lacks, fill aside."""
+    before = components(start)
+    windows = {}
+    for name, (master, x, y) in components(final).items():
+        if name in before or master.startswith("FILLER"):
+            continue
+        window = (int(x // (die_width / COLUMNS)), int(y // (die_height / ROWS)))
+        windows.setdefault(window, []).append(name)
+    return windows
+
+
 def drc_verdict(run):
     try:
         with open(os.path.join(run, "report.json")) as stream:
@@ -58,6 +91,8 @@ def drc_verdict(run):
 def main():
     parser = argparse.ArgumentParser(description="DRC windows covered by sampled deck runs.")
     parser.add_argument("--die", nargs=2, type=float, default=[216.0, 110.16], metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--eco", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
+                        help="also require every window that holds a cell added since START_DEF")
     parser.add_argument("runs", nargs="+", help="output folders of signoff run --only drc")
     args = parser.parse_args()
     die_width, die_height = args.die
@@ -96,6 +131,26 @@ def main():
         print("".join("#" if (column, row) in covered else "." for column in range(COLUMNS)))
     missing = COLUMNS * ROWS - len(covered)
     print(f"DRC WINDOWS: {len(covered)} of {COLUMNS * ROWS} checked, {missing} not checked")
+
+    # ECO CELLS
+    if args.eco:
+        try:
+            windows = eco_windows(*args.eco, die_width, die_height)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            windows = {}
+            failed = True
+        if args.eco and not windows and not failed:
+            print("FAIL no cell was added since the start layout")
+            failed = True
+        unchecked = sorted(window for window in windows if window not in covered)
+        for window in sorted(windows):
+            where = covered.get(window, "no run")
+            print(f"ECO window {window[0]},{window[1]}: {len(windows[window])} cells, checked by {where}")
+        print(f"ECO WINDOWS: {len(windows) - len(unchecked)} of {len(windows)} checked")
+        if unchecked:
+            print(f"FAIL windows with ECO cells that no run checked: {' '.join(f'{c},{r}' for c, r in unchecked)}")
+            failed = True
     if failed:
         print("DRC WINDOWS FAIL")
         sys.exit(1)
