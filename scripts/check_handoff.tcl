@@ -12,9 +12,12 @@ file mkdir $check_dir
 # because a driving cell sees a pin of the view as one capacitance, where the block's extracted
 # port net shields part of its load behind wire resistance (2 ps on a few register port inputs).
 # The view may read worse by the credit that the block's own timing takes for the clock path
-# that a launching register shares with the reference register of an output budget. That is at
-# most the derate spread, a tenth, of the largest clock latency at a register, which each block
-# session measures on the final layout (261 ps at SS and 155 ps at FF in release 1.0).
+# that a launching register shares with the reference register of an output budget. That is
+# about the derate spread, a tenth, of the largest clock latency at a register, which each block
+# session measures on the final layout (261 ps at SS and 155 ps at FF in release 1.0). Where the
+# block's worst path of a port takes a larger clock reconvergence credit, that credit is the
+# port's limit: on the frame-number ECO of release 1.0 the reference register of the shift-mode
+# outputs became one in the window crossbar, and scan_out[3] took 17.6 ps at FF.
 set optimism_limit 2.5
 set derate_spread 0.10
 
@@ -46,9 +49,10 @@ proc group_of {port direction} {
 
 # PORT SLACKS
 # One line a port: name, direction, the worst slack of its paths or "none", whether that path
-# passes an SRAM macro, whose timing view is typical only, and whether it ends on a path delay
-# bound that ignores clock latency. Such a bound can't be carried by a view, which folds the
-# block's clock latency into its checks, so these ports are listed but not held to the limits.
+# passes an SRAM macro, whose timing view is typical only, whether it ends on a path delay
+# bound that ignores clock latency, and the clock reconvergence credit of that path. A bound that
+# ignores clock latency can't be carried by a view, which folds the block's clock latency into its
+# checks, so these ports are listed but not held to the limits.
 # Clock ports are listed with "clock" in place of a slack.
 proc port_slacks {check} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
@@ -66,7 +70,7 @@ proc port_slacks {check} {
       continue
     }
     if {$name in $clock_ports} {
-      lappend lines [list PORT $name $direction clock 0 0]
+      lappend lines [list PORT $name $direction clock 0 0 0]
       continue
     }
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -75,6 +79,7 @@ proc port_slacks {check} {
     set slack none
     set sram 0
     set free 0
+    set credit 0
     if {[llength $slacks]} {
       set slack [tcl::mathfunc::min {*}[lmap {match value} $slacks { set value }]]
       with_output_to_variable path [list report_checks $side $port -path_delay $delay -format full]
@@ -82,8 +87,11 @@ proc port_slacks {check} {
       if {[regexp {data arrival time(.*?)data required time} $path -> required]} {
         set free [expr {[regexp -line {\s(max|min)_delay$} $required] && ![regexp {clock network delay} $required]}]
       }
+      if {[regexp -line {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism$} $path -> value]} {
+        set credit [expr {abs($value)}]
+      }
     }
-    lappend lines [list PORT $name $direction $slack $sram $free]
+    lappend lines [list PORT $name $direction $slack $sram $free $credit]
   }
   return [lsort -index 1 $lines]
 }
@@ -342,12 +350,12 @@ foreach {mode sdc} $sdc_sources {
       if {[lindex $line 0] ne "PORT"} {
         continue
       }
-      lassign $line - port direction block_slack sram free
+      lassign $line - port direction block_slack sram free credit
       if {![dict exists $view $port]} {
         fail "$mode $check: port $port is missing from the view"
         continue
       }
-      lassign [dict get $view $port] - view_slack - - liberty
+      lassign [dict get $view $port] - view_slack - - - liberty
       if {!$liberty} {
         fail "$mode $check: the timing view has no pin $port"
         continue
@@ -366,7 +374,7 @@ foreach {mode sdc} $sdc_sources {
       set difference [expr {$view_slack - $block_slack}]
       set mark [expr {$sram ? "SRAM path" : ($free ? "bound without clock latency" : "")}]
       lappend details [format "%-6s %-6s %-22s %10.2f %10.2f %8.2f  %s" $mode $check $port $block_slack $view_slack $difference $mark]
-      if {!$free && ($difference > $optimism_limit || -$difference > $pessimism_limit)} {
+      if {!$free && ($difference > $optimism_limit || -$difference > max($pessimism_limit, $credit))} {
         fail [format "%s %s: %s reads %.2f ps %s in the view (block %.2f, view %.2f)" $mode $check $port \
           [expr {abs($difference)}] [expr {$difference > 0 ? "better" : "worse"}] $block_slack $view_slack]
       }
@@ -398,7 +406,7 @@ foreach row $rows {
   lappend lines [format "%-6s %-6s %-13s %5d %-22s %10.2f %10.2f %8.2f %8.2f  %s" $mode $check $group $ports $port \
     $block_slack $view_slack [expr {$view_slack - $block_slack}] $largest $note]
 }
-lappend lines "" [format "Limits: view at most %.1f ps better, and worse by at most a tenth of the largest clock latency:" $optimism_limit]
+lappend lines "" [format "Limits: view at most %.1f ps better, and worse by at most a tenth of the largest clock latency, or by the port's own clock reconvergence credit where larger:" $optimism_limit]
 dict for {scene limit} $limits {
   lappend lines [format "  %s %.1f ps" $scene $limit]
 }
