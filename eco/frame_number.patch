@@ -230,7 +230,7 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
 -          fail($sformatf("det_tlast is %b on bin %0d", det_tlast, expected[47:40]));
 +                         describe_beat(expected.beat), describe_beat(det_tdata)));
 +        if (det_tdata[63:56] !== expected.beat[63:56])
-+          fail($sformatf("detection beat %0d: FRAME %0d, the model expects %0d", beats_received % BINS,
++          fail($sformatf("detection beat of bin %0d: FRAME %0d, the model expects %0d", expected.beat[47:40],
 +                         det_tdata[63:56], expected.beat[63:56]));
 +        if (expected.frame >= 0 && det_tdata[63:56] !== expected.frame[7:0])
 +          fail($sformatf("%s: FRAME %0d, expected %0d", expected.what, det_tdata[63:56], expected.frame));
@@ -384,15 +384,28 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
        start_reset_frame(cfg);
        while (beats_received % BINS < 60) @(posedge core_clk);
        fabric_phase(0.5);
-@@ -1427,6 +1479,7 @@
+@@ -1397,6 +1449,12 @@
+       expect_register(EVENTS_ADDR, 32'h0, "after both resets");
+       wait_source_empty(100, "after both resets");
+ 
++      // The lost frame again, so that the resets below find a frame number other than 255
++      expect_frame_number(0, "first frame after both resets in capture");
++      start_frame(cfg);
++      stimulus.queue_frame();
++      finish_frame(32'h0, 32'h0, 40000, "frame after both resets in capture");
++
+       note("both resets at the same instant");
+       core_phase(0.3);
+       fork
+@@ -1427,6 +1485,7 @@
  
        cfg = make_config(lanes, -20, 7, 123, 4567);
        stimulus.random_frame(cfg, 6, 400);
-+      expect_frame_number(0, "first frame after both resets");
++      expect_frame_number(0, "first frame after both resets while idle");
        run_frame(cfg, "frame after both resets");
  
        note("random resets at random points of random traffic");
-@@ -1435,6 +1488,7 @@
+@@ -1435,6 +1494,7 @@
          source_gap_percent = stimulus.range(0, 30);
          sink_ready_percent = stimulus.range(50, 100);
          start_reset_frame(cfg);
@@ -400,7 +413,7 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
          wait_status(BUSY, BUSY, 40, "random frame");
          point = stimulus.range(0, 10000);
          choice = stimulus.range(0, 2);
-@@ -1475,6 +1529,8 @@
+@@ -1475,6 +1535,8 @@
          sink_ready_percent = 100;
          cfg = stimulus.random_config(lanes, lanes);
          stimulus.random_frame(cfg, 6, 400);
@@ -409,7 +422,7 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
          run_frame(cfg, "frame after a random reset");
        end
      endtask
-@@ -1498,6 +1554,9 @@
+@@ -1498,6 +1560,9 @@
        rdi_config_t other;
        logic [31:0] status;
        logic [31:0] events;
@@ -419,7 +432,7 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
        logic [31:0] id;
  
        // Configuration writes back to back after a start, at odd and even cycles
-@@ -1508,6 +1567,7 @@
+@@ -1508,6 +1573,7 @@
          write_config(cfg);
          frame_config = cfg;
          model.clear();
@@ -427,7 +440,7 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
          read_register(STATUS_ADDR, status);
          write_register(COMMAND_ADDR, START);
          if (phase == 1) @(negedge fabric_clk);
-@@ -1532,8 +1592,9 @@
+@@ -1532,8 +1598,9 @@
          finish_frame(32'h0, 32'h0, 40000, $sformatf("configuration writes after a start, phase %0d", phase));
        end
  
@@ -439,7 +452,7 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
          cfg = make_config(1 + delay % lanes, 60 * delay - 300, 11 - delay, 5000 * delay, 1700 + 100 * delay);
          stimulus.random_frame(cfg, 6, 400);
          wait_status(BUSY | CAPTURE | HANDSHAKE, 32'h0, 40, "idle before a start");
-@@ -1554,6 +1615,9 @@
+@@ -1554,6 +1621,9 @@
            if (events & DROPPED) fail("DROPPED with the frame started");
            started_pending = 1'b0;
            capture_active = 1'b1;
@@ -449,7 +462,7 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
            if (events != 0) write_register(EVENTS_ADDR, events);
            short_frame($sformatf("frame after a fabric reset %0d cycles into the handshake", delay));
          end else begin
-@@ -1563,8 +1627,10 @@
+@@ -1563,8 +1633,10 @@
          end
        end
  
@@ -462,7 +475,7 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
          cfg = make_config(2, 5, 5, 5, 5);
          write_config(cfg);
          write_register(EVENTS_ADDR, ALL_EVENTS);
-@@ -1574,6 +1640,8 @@
+@@ -1574,6 +1646,8 @@
              begin
                repeat (-delay) @(negedge fabric_clk);
                write_register(COMMAND_ADDR, START);
@@ -471,7 +484,7 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
              end
            join
          end else begin
-@@ -1596,6 +1664,8 @@
+@@ -1596,6 +1670,8 @@
        read_register(ID_ADDR, id);
        cfg = make_config(lanes, 33, -17, 777, 2222);
        stimulus.random_frame(cfg, 6, 400);
@@ -480,7 +493,7 @@ diff -ruN a/tb/rdi_tb.sv b/tb/rdi_tb.sv
        run_frame(cfg, "frame after the handshake resets");
      endtask
  
-@@ -1666,6 +1736,7 @@
+@@ -1666,6 +1742,7 @@
        check_after_core_reset(32'h0, 32'h0, "core reset in capture");
        cfg = make_config(lanes, 0, -3, 0, 1000);
        stimulus.random_frame(cfg, 6, 400);
