@@ -80,7 +80,7 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_RELEASED_SOURCES)
 eco-sources: $(ECO_SRC)/applied
 
 ifdef ECO_LEVEL
-$(filter $(ECO_SRC)/%,$(RTL_FILES) $(BENCH_FILES)): $(ECO_SRC)/applied ;
+$(filter $(ECO_SRC)/%,$(RTL_FILES) $(BENCH_FILES)) $(ECO_SRC)/tests/idle/rdi_idle_tb.sv: $(ECO_SRC)/applied ;
 endif
 
 # The unit bench of the frame number, with its bad case of the wrap.
@@ -224,7 +224,7 @@ xprop-case:
 
 IDLE_TOP := rdi_idle_tb
 IDLE_DIR := $(BUILD)/idle
-IDLE_BENCH_FILES := tb/rdi_model_pkg.sv tests/idle/rdi_idle_tb.sv
+IDLE_BENCH_FILES := $(if $(ECO_LEVEL),$(ECO_SRC)/)tb/rdi_model_pkg.sv $(if $(ECO_LEVEL),$(ECO_SRC)/)tests/idle/rdi_idle_tb.sv
 IDLE_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(IDLE_BENCH_FILES)
 read_extra_bench = python3 -c 'import re, sys, tomllib; t = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
   b = [b for b in t["extra_bench"] if b["top"] == "$(IDLE_TOP)"][0]; print(eval(sys.argv[1]))'

@@ -60,23 +60,23 @@ plusargs = ["+test=frames", "+test=interrupts"]
 # Committed copies of the views that 'make handoff' writes; 'make handoff-views' renews them.
 [[rebuilt]]
 committed = "handoff/rdi_1250_eco1/rdi.lef"
-built = "build/rdi_1250/handoff/rdi.lef"
+built = "$build/handoff/rdi.lef"
 
 [[rebuilt]]
 committed = "handoff/rdi_1250_eco1/rdi_slow.lib"
-built = "build/rdi_1250/handoff/rdi_slow.lib"
+built = "$build/handoff/rdi_slow.lib"
 
 [[rebuilt]]
 committed = "handoff/rdi_1250_eco1/rdi_fast.lib"
-built = "build/rdi_1250/handoff/rdi_fast.lib"
+built = "$build/handoff/rdi_fast.lib"
 
 [[rebuilt]]
 committed = "handoff/rdi_1250_eco1/rdi_func.sdc"
-built = "build/rdi_1250/handoff/rdi_func.sdc"
+built = "$build/handoff/rdi_func.sdc"
 
 [[rebuilt]]
 committed = "handoff/rdi_1250_eco1/rdi_shift.sdc"
-built = "build/rdi_1250/handoff/rdi_shift.sdc"
+built = "$build/handoff/rdi_shift.sdc"
 
 # FROZEN LAYOUT
 # The ECO starts from the released final layout of its grade, as make rebuilds it. Its ports, pins,
