@@ -104,7 +104,7 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: grade eco1 grade-eco1 eco-sources level-signoff released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: grade eco1 grade-eco1 eco-sources level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 # Level rdi's make also builds the speed grade and both ECO levels.
 ifeq ($(LEVEL),rdi)
@@ -466,6 +466,27 @@ SIGNOFF_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1
 
 level-signoff: $(FINAL_GDS) own-checks handoff
 	signoff run $(SIGNOFF_CONFIG)
+	$(if $(ECO_LEVEL),$(MAKE) LEVEL=$(LEVEL) ir-against-release)
+
+# IR DROP AGAINST THE RELEASE
+# An ECO level's static drop on each rail, from its whole sign-off run, must stay at or below its
+# grade's released figure, in percent of the supply as the release run (r16) gave them. A miss
+# that tb/pending lists under the check's key is reported as open. A report whose drop is above
+# its limit must fail.
+RELEASED_IR_rdi := VDD=1.8136 VSS=1.3337
+RELEASED_IR_rdi_1250 := VDD=1.0637 VSS=0.84643
+IR_CASE_DIR := $(BUILD)/ir-case
+
+ir-against-release:
+	$(PYTHON) scripts/ir_against_release.py --report build/signoff/$(LEVEL)/report.json \
+	  $(addprefix --limit ,$(RELEASED_IR_$(BASE_LEVEL))) --pending tb/pending --key ir-against-release-$(LEVEL)
+
+ir-against-release-case:
+	mkdir -p $(IR_CASE_DIR)
+	! $(PYTHON) scripts/ir_against_release.py --report tests/cases/ir_report.json \
+	  $(addprefix --limit ,$(RELEASED_IR_rdi)) > $(IR_CASE_DIR)/check.log 2>&1
+	grep -q '^FAIL VDD: 1.8156 % .* released 1.8136 %' $(IR_CASE_DIR)/check.log
+	grep -q '^IR AGAINST RELEASE FAIL$$' $(IR_CASE_DIR)/check.log
 
 ifeq ($(LEVEL),rdi)
 signoff:
@@ -560,7 +581,7 @@ floorplan-check: $(PLACED)
 
 # Each own check must fail on its bad case.
 cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case scan-enable-case handoff-case \
-  released-def-case same-pins-case shift-crossing-hold-case drc-windows-case
+  released-def-case same-pins-case shift-crossing-hold-case drc-windows-case ir-against-release-case
 	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > $(BUILD)/case_slvt.log 2>&1
 	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > $(BUILD)/case_pin_side.log 2>&1
 	grep -Eq "FAIL +settings.pin_edges" $(BUILD)/case_pin_side.log

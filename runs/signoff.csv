@@ -31,3 +31,19 @@ rdi_1250,setup_slack_ns,0.027559
 rdi_1250,synth_cells,35293
 rdi_1250,timed_endpoints,34280
 rdi_1250,wire_length_um,278968
+rdi_eco1,bench_frame_cycles,24736
+rdi_eco1,bench_process_end_ns,25694.3
+rdi_eco1,bench_process_start_ns,3728.71
+rdi_eco1,cell_area_um2,5966.38
+rdi_eco1,core_area_um2,22404.2
+rdi_eco1,die_area_um2,23794.6
+rdi_eco1,excepted_endpoints,252
+rdi_eco1,exceptions,9
+rdi_eco1,hold_slack_ns,0.008211
+rdi_eco1,max_delays_ns,0.889
+rdi_eco1,period_ns,0.88889
+rdi_eco1,power_mw,56.7218
+rdi_eco1,setup_slack_ns,0.032563
+rdi_eco1,synth_cells,34364
+rdi_eco1,timed_endpoints,34336
+rdi_eco1,wire_length_um,275686
