@@ -104,7 +104,7 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: grade eco1 grade-eco1 eco-sources level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: grade eco1 grade-eco1 eco-sources level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 # Level rdi's make also builds the speed grade and both ECO levels.
 ifeq ($(LEVEL),rdi)
@@ -289,6 +289,12 @@ unit-table: $(UNIT_NETLIST)
 unit-picture: $(UNIT_DEF) $(UNIT_LAYOUT_NETLIST)
 	$(PYTHON) scripts/unit_picture.py $(UNIT_LIBS) --lefs '$(strip $(UNIT_LEFS))' --def $(UNIT_DEF) \
 	  --netlist $(UNIT_LAYOUT_NETLIST) --image $(UNIT_IMAGE) --out $(UNIT_DIR)/layout.txt
+
+# The ECO level's final layout with the cells that the ECO added, the port buffers that it took over
+# and the DRC windows that hold the new cells.
+eco-picture: $(FINAL_DEF)
+	$(PYTHON) scripts/eco_picture.py --start $(BASE_BUILD)/flow/final.def --final $(FINAL_DEF) \
+	  --patch $(ECO_PATCH_TCL) --lefs '$(strip $(UNIT_LEFS))' --image runs/eco_$(LEVEL).png
 
 # The unit table must fail on a cell without a Liberty area, on an instance named twice, which
 # leaves the totals short, and on pins connected by position.
@@ -629,11 +635,16 @@ $(4): $(STAMPS)/$(1).sha256
 	env $$(LAYOUT_SETTINGS) LAYOUT_THREADS=$$(LAYOUT_THREADS) $$(call $(or $(5),layout),$(2),$$(@D)/$(1).log)
 endef
 
+# An ECO level has none of these stages: its final views come from the ECO on its grade's layout.
+ifndef ECO_LEVEL
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(NETLIST) flow/scan.tcl,$(FLOORPLAN),layout_checked))
 $(eval $(call layout_stage,place,flow/place.tcl,$(FLOORPLAN) flow/scan.tcl,$(PLACED),layout_checked))
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACED),$(CTS)))
 $(eval $(call layout_stage,route,flow/route.tcl,$(CTS),$(ROUTED)))
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(ROUTED),$(FINAL_DEF)))
+else
+$(FINAL_DEF): $(ECO_DONE)
+endif
 
 ifndef ECO_LEVEL
 # The ECO repairs what extraction shows on the routed design and writes the final views again. Its
