@@ -670,12 +670,12 @@ $(BASE_DONE): FORCE
 	$(MAKE) LEVEL=$(BASE_LEVEL) eco
 
 $(STAMPS)/eco-patch.sha256: $(BASE_DONE) $(NETLIST) scripts/eco_patch.py FORCE
-	$(call stamp,$(BASE_LEVEL))
+	$(call stamp,$(BASE_LEVEL) $(CELL_LIBS))
 
 $(ECO_PATCH_TCL): $(STAMPS)/eco-patch.sha256
 	mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py --released $(BASE_BUILD)/flow/final.v --patched $(NETLIST) \
-	  --out $@ --summary $(@D)/summary.txt
+	  --libs '$(strip $(CELL_LIBS))' --out $@ --summary $(@D)/summary.txt
 
 $(STAMPS)/frame.sha256: $(BASE_DONE) $(ECO_PATCH_TCL) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco_frame.tcl tools/flow.mk FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))

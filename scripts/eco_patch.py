@@ -1,5 +1,7 @@
 """Derives the frame-number ECO from the released layout's netlist and the patched RTL's netlist."""
 import argparse
+import gzip
+import random
 import re
 import sys
 
@@ -194,12 +196,100 @@ def port_buffers(released, outputs):
     return buffers
 
 
+# CELL FUNCTIONS
+def read_functions(paths):
+    """Boolean function of each output pin of every cell in the Liberty files."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        for block in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = block[:block.index(")")].strip().strip('"')
+            for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s*\}", block, re.S):
+                body = pin.group(2)
+                if not re.search(r"direction\s*:\s*\"?output", body):
+                    continue
+                function = re.search(r"function\s*:\s*\"([^\"]*)\"", body)
+                if function:
+                    expression = function.group(1).replace("!", " not ").replace("*", " and ").replace("+", " or ")
+                    expression = re.sub(r"\b([A-Z][A-Z0-9]*)\b", r"pins['\1']", expression)
+                    functions.setdefault(name, {})[pin.group(1)] = compile(expression.strip(), name, "eval")
+    return functions
+
+
+class Evaluator:
+    """Values of nets in the fan-in of registers, from values of the registers and inputs that it
+    reaches, so that two netlists that share register and port names can be compared."""
+
+    def __init__(self, netlist, functions, leaves):
+        self.netlist = netlist
+        self.functions = functions
+        self.leaves = leaves
+        self.overrides = {}
+        self.cache = {}
+
+    def value(self, net):
+        if net in self.cache:
+            return self.cache[net]
+        if net in ("1'b0", "1'h0"):
+            return False
+        if net in ("1'b1", "1'h1"):
+            return True
+        if net not in self.netlist.driver:
+            result = self.leaves(("port", net))
+        else:
+            name, pin = self.netlist.driver[net]
+            master = self.netlist.master(name)
+            if FLOP.match(master):
+                result = self.leaves(("register", name))
+            else:
+                if master not in self.functions or pin not in self.functions[master]:
+                    raise PatchError(f"no Liberty function for {master} pin {pin}")
+                connections = dict(self.netlist.cells[name][1])
+                connections.update(self.overrides.get(name, {}))
+                pins = {input_pin: self.value(input_net) for input_pin, input_net in connections.items()
+                        if input_pin not in OUTPUT_PINS}
+                result = bool(eval(self.functions[master][pin], {}, {"pins": pins}))
+        self.cache[net] = result
+        return result
+
+
+def same_function(released, patched, functions, registers, overrides, extra, vectors=4000):
+    """Random states of the leaves, half of them with every address bit low: the released
+    netlist with the edits must give each register the patched netlist's next state."""
+    generator = random.Random(1)
+    ends = [(released.net(released.register(register), "D"), patched.net(patched.register(register), "D"))
+            for register in registers]
+    for vector in range(vectors):
+        states = {}
+        low_address = vector % 2 == 0
+
+        def leaf(key):
+            if key not in states:
+                states[key] = False if (low_address and key[1].startswith("ctrl_addr")) else generator.random() < 0.5
+            return states[key]
+
+        before = Evaluator(released, functions, leaf)
+        before.overrides = overrides
+        for net, (master, connections) in extra.items():
+            before.cache[net] = bool(eval(functions[master]["Y"], {}, {"pins": {pin: before.value(value) for pin, value in connections.items()}}))
+        after = Evaluator(patched, functions, leaf)
+        for released_end, patched_end in ends:
+            if before.value(released_end) != after.value(patched_end):
+                return False
+    return True
+
+
 # ID VERSION
-def id_version(released):
-    """The version field of ID goes from 0x01 to 0x02. Synthesis built bit 0 of the read data as
-    ~AO32(A1 & A2 & A3 | B1 & B2), where A1 is low only while ID is read and A2 and A3 are high
-    then, and bit 1 as AOI21(A1 & A2 | B). Bit 0 loses the ID term when A1 takes A2's net, and bit
-    1 gains it when its A2 is gated with the ID term by a new AND2."""
+def id_version(released, patched, functions):
+    """The version field of ID goes from 0x01 to 0x02, so bit 0 of the read data loses the ID term
+    and bit 1 gains it. Synthesis built bit 0 as the inverse of an AO32 and bit 1 as an AOI21 in
+    both released netlists, with the ID term on one of the AO32's A inputs, low only while ID is
+    read. Bit 0 drops that term when its pin takes the net of another A input, and bit 1 gains it
+    when one of the AOI21's A inputs passes through a new AND2 with the term. The edit is chosen
+    by trying each such pin and keeping the one whose result gives both registers the patched
+    netlist's next state in every random state; the equivalence checks prove it."""
     bit0 = released.register("u_regs.ctrl_rdata[0]")
     bit1 = released.register("u_regs.ctrl_rdata[1]")
     inverter, _ = released.driver[released.net(bit0, "D")]
@@ -208,22 +298,30 @@ def id_version(released):
     sum_gate, _ = released.driver[released.net(inverter, "A")]
     if not base_name(released.master(sum_gate)).startswith("AO32"):
         raise PatchError(f"ID bit 0: {sum_gate} is {released.master(sum_gate)}, not AO32")
-    id_term = released.net(sum_gate, "A1")
     gate1, _ = released.driver[released.net(bit1, "D")]
     if not base_name(released.master(gate1)).startswith("AOI21"):
         raise PatchError(f"ID bit 1: {gate1} is {released.master(gate1)}, not AOI21")
     gated = PREFIX + "id_version_bit1"
-    reconnect = [
-        (sum_gate, "A1", released.net(sum_gate, "A2")),
-        (gate1, "A2", gated),
-    ]
-    cells = [(PREFIX + "id_version_bit1_gate", "AND2x2_ASAP7_75t_L", "gate",
-              {"A": released.net(gate1, "A2"), "B": id_term, "Y": gated})]
-    return cells, [gated], reconnect
+    registers = ["u_regs.ctrl_rdata[0]", "u_regs.ctrl_rdata[1]"]
+    terms = ["A1", "A2", "A3"]
+    for term in terms:
+        id_term = released.net(sum_gate, term)
+        for other in terms:
+            if other == term or released.net(sum_gate, other) == id_term:
+                continue
+            for target in ("A2", "A1"):
+                overrides = {sum_gate: {term: released.net(sum_gate, other)}, gate1: {target: gated}}
+                extra = {gated: ("AND2x2_ASAP7_75t_L", {"A": released.net(gate1, target), "B": id_term})}
+                if same_function(released, patched, functions, registers, overrides, extra):
+                    reconnect = [(sum_gate, term, released.net(sum_gate, other)), (gate1, target, gated)]
+                    cells = [(PREFIX + "id_version_bit1_gate", "AND2x2_ASAP7_75t_L", "gate",
+                              {"A": released.net(gate1, target), "B": id_term, "Y": gated})]
+                    return cells, [gated], reconnect
+    raise PatchError("no edit of the ID read data gives the patched netlist's function")
 
 
 # PATCH
-def derive(released, patched):
+def derive(released, patched, functions):
     new_flops, lost_flops = new_logic(released, patched)
     if lost_flops:
         raise PatchError(f"registers of the released netlist missing from the patched one: {lost_flops[:4]}")
@@ -251,7 +349,7 @@ def derive(released, patched):
     for _, _, _, connections in cells:
         new_nets.update(net for net in connections.values() if net not in mapping.values())
     reconnect = [(buffer, "A", mapped(port)) for port, (buffer, _) in buffers.items()]
-    id_cells, id_nets, id_reconnect = id_version(released)
+    id_cells, id_nets, id_reconnect = id_version(released, patched, functions)
     return {
         "flops": new_flops,
         "cells": cells + id_cells,
@@ -290,11 +388,12 @@ def main():
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
     parser.add_argument("--out", required=True, help="the patch, as Tcl lists")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--libs", required=True, help="Liberty files of the cells, space separated")
     args = parser.parse_args()
     try:
         released = Netlist(args.released)
         patched = Netlist(args.patched)
-        patch = derive(released, patched)
+        patch = derive(released, patched, read_functions(args.libs.split()))
     except PatchError as error:
         print(f"ECO PATCH FAIL: {error}")
         return 1
@@ -305,7 +404,8 @@ def main():
         f"new registers {flops}: {', '.join(patch['flops'])}",
         f"new gates {gates}",
         f"new nets {len(patch['nets'])}",
-        f"reconnected pins {len(patch['reconnect'])}",
+        f"reconnected pins {len(patch['reconnect'])}: "
+        + ", ".join(f"{instance}/{pin} to {net}" for instance, pin, net in patch["reconnect"]),
         f"outputs {', '.join(patch['outputs'])}",
         f"port buffers taken over {len(patch['buffers'])}",
         "existing registers read: " + ", ".join(name for kind, name in patch["leaves"] if kind == "register"),
