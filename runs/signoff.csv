@@ -31,6 +31,22 @@ rdi_1250,setup_slack_ns,0.027559
 rdi_1250,synth_cells,35293
 rdi_1250,timed_endpoints,34280
 rdi_1250,wire_length_um,278968
+rdi_1250_eco1,bench_frame_cycles,24736
+rdi_1250_eco1,bench_process_end_ns,23157.6
+rdi_1250_eco1,bench_process_start_ns,3368.8
+rdi_1250_eco1,cell_area_um2,6134.52
+rdi_1250_eco1,core_area_um2,22404.2
+rdi_1250_eco1,die_area_um2,23794.6
+rdi_1250_eco1,excepted_endpoints,252
+rdi_1250_eco1,exceptions,9
+rdi_1250_eco1,hold_slack_ns,0.006165
+rdi_1250_eco1,max_delays_ns,0.8
+rdi_1250_eco1,period_ns,0.8
+rdi_1250_eco1,power_mw,64.466
+rdi_1250_eco1,setup_slack_ns,0.027552
+rdi_1250_eco1,synth_cells,35255
+rdi_1250_eco1,timed_endpoints,34336
+rdi_1250_eco1,wire_length_um,279696
 rdi_eco1,bench_frame_cycles,24736
 rdi_eco1,bench_process_end_ns,25694.3
 rdi_eco1,bench_process_start_ns,3728.71
