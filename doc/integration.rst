@@ -6,8 +6,9 @@ SRAMs, a detection-buffer SRAM and two asynchronous clocks. The SoC carries four
 builds them in from the hand-off views below. Ports, registers and their behaviour are given in
 doc/interface.rst, and the floorplan and power grid are derived in doc/plan.rst. Each figure here
 names the run record that holds it. The block comes in two speed grades, release 1.0 at 1.125 GHz and
-the speed grade at 1.25 GHz, with the same pins. The sections below describe release 1.0, and the
-last one gives what differs in the speed grade.
+the speed grade at 1.25 GHz, with the same pins, and release 1.2 adds a frame number to both by a
+functional ECO. The sections below describe release 1.0, and the last two give what differs in the
+speed grade and in release 1.2.
 
 Hand-off views
 --------------
@@ -549,3 +550,64 @@ in release 1.0, for the same reason. What the views leave unchecked is as stated
 
 The grade's figures come from runs/r14_grade_signoff.rst, and the grade's own release run rebuilt
 them from a clean checkout (runs/r16_release_1_1.rst).
+
+Release 1.2: frame number
+-------------------------
+
+Release 1.2 adds the frame number ``FRAME`` in bits 63:56 of every detection beat and reads version
+0x02 in ``ID``, as doc/interface.rst gives them. It is made as a functional ECO on the released
+layout of each grade, so the SoC floorplan, the pins and everything else of releases 1.0 and 1.1
+stay as they are. Level ``rdi_eco1`` is release 1.0 with the ECO, and ``rdi_1250_eco1`` the speed
+grade with it. Their views stand in handoff/rdi_eco1/ and handoff/rdi_1250_eco1/ with the same five
+names, and, as for the two grades, a build of the SoC reads one folder.
+
+- The die, every pin and the M9 straps are those of handoff/rdi.lef. ``make eco1-same-pins`` and
+  ``make grade-eco1-same-pins`` hold both ECO abstracts to that file.
+- Every released cell keeps its name and place. The ECO adds 53 cells on release 1.0 and 49 on the
+  speed grade, and removes none (runs/r17_eco_signoff.rst).
+- ``det_tdata[63:56]`` are no longer constant. Each bit leaves one of the new flip-flops, which are
+  clocked by the leaf of the detection output register, through an inverter and the port buffer
+  that drove the constant before. Their new arcs in the timing views are clock-to-output arcs from
+  ``core_clk``, under the ``det_`` budget of 355 ps like the other detection bits.
+- Bits 55:49 stay constant at 0.
+- The new flip-flops are scan flip-flops in core chain 2, which grows from 858 to 866 flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rdi_eco1`` (on release 1.0)
+     - ``rdi_1250_eco1`` (on release 1.1)
+   * - ``det_tdata[63:56]`` in the views, worst setup at SS and hold at FF
+     - 167.41 ps (bit 60), 60.82 ps (bit 62)
+     - 162.60 ps (bit 56), 44.89 ps (bit 63)
+   * - Worst stream output in the views, setup at SS
+     - 167.41 ps, a ``FRAME`` bit (release 1.0: 311.11 ps, ``det_tvalid``)
+     - 162.60 ps, a ``FRAME`` bit (release 1.1: 228.89 ps, ``spec_tready``)
+   * - Port registers of ``core_clk``, farthest from the mean at SS, func and shift
+     - +6.3 ps, +19.8 ps
+     - +24.2 ps, +27.3 ps
+   * - Shift-mode hold between the clocks at FF, core to fabric and back
+     - not a target of this level
+     - +65.1 ps, +41.8 ps (release 1.1: +65.1, +62.0)
+   * - Power in the processing window (estimate)
+     - 56.7 mW (release 1.0: 56.7 mW)
+     - 64.5 mW (release 1.1: 64.4 mW)
+   * - Block's IR drop with the bump model, VDD and VSS (estimate)
+     - 12.71 mV, 9.34 mV (release 1.0: 12.70, 9.34)
+     - 7.46 mV, 5.93 mV (release 1.1: 7.45, 5.92)
+
+The stream outputs now have their least setup margin on the frame number, whose flip-flops sit
+beside the detection output register and drive about 35 um of wire to their port buffers, which
+stand about 11 um from their pins. The margin is still over 160 ps on both levels.
+
+On the speed grade the worst shift-mode hold from ``fabric_clk`` to ``core_clk`` is now the path
+from the command snapshot's abort bit into the frame number, at +41.8 ps. It stays above release
+1.0's 31.2 ps, so the top may still bring the two clock pins within 31 ps of each other in shift
+mode, less its own hold margin, for every level.
+
+On both ECO levels the drop at the detection buffer is slightly above the released figure: 14 uV
+on VDD for ``rdi_eco1``, and 9 uV on VDD and 2 uV on VSS for ``rdi_1250_eco1``. The eight new
+flip-flops, on an ungated leaf beside the buffer, draw about 11 uW of clock power there. The share
+of the 3% budget left to the SoC shrinks by the same amounts (on VDD from 8.30 mV to 8.29 mV for
+``rdi_eco1``). Both stand open in tb/pending.
