@@ -7,7 +7,9 @@ placement, and from the sign-off command on extracted parasitics for the routed 
 placement is with ideal clocks. Overflow is the global router's at the end, DRC the router's
 violations after detailed routing. Area is standard cells without macros. The sign-off figures of
 the last recorded run of each level are in signoff.csv. Rows r01 to r10 are release 1.0 (level
-``rdi``, 888.89 ps), rows r11 on the speed grade (level ``rdi_1250``, 800 ps) and release 1.1.
+``rdi``, 888.89 ps), rows r11 to r16 the speed grade (level ``rdi_1250``, 800 ps) and release 1.1,
+and rows r17 on the frame-number ECO of both grades (levels ``rdi_eco1`` and ``rdi_1250_eco1``,
+release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +195,25 @@ the last recorded run of each level are in signoff.csv. Rows r01 to r10 are rele
      - 0
      - 5,960, 6,128
      - r16_release_1_1.rst
+   * - r17 ECO, first layouts
+     - 6f2ef4c
+     - whole sign-off run of each ECO level; rdi_eco1 PASS, rdi_1250_eco1 FAIL (ID edit on the wrong
+       pin: gatesim, equiv, rtl; power and ir not run)
+     - +32.6, +27.6 (sign-off)
+     - 0
+     - +8.2, +6.1 (FF)
+     - n/a (incremental)
+     - 0
+     - 5,966, 6,135
+     - r17_eco_signoff.rst
+   * - r17 ECO
+     - 045659a, views and record 1eb2726
+     - whole sign-off run of each ECO level, PASS, recorded; seeded DRC on every window with ECO
+       cells
+     - +32.6, +27.6 (sign-off)
+     - 0
+     - +8.2, +6.2 (FF)
+     - n/a (incremental)
+     - 0
+     - 5,966, 6,135
+     - r17_eco_signoff.rst
