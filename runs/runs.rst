@@ -217,3 +217,13 @@ release 1.2).
      - 0
      - 5,966, 6,135
      - r17_eco_signoff.rst
+   * - r18 release
+     - 4e9953b
+     - clean-checkout level sign-off of all four levels, release bars of both ECO levels
+     - +32.6, +27.6 (ECO levels, sign-off)
+     - 0
+     - +8.2, +6.2 (FF)
+     - as r17
+     - 0
+     - 5,966, 6,135
+     - r18_release_1_2.rst
