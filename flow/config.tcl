@@ -66,6 +66,10 @@ set frozen_core_height 105.84
 set outline_step 2.16              ;# lcm of the 0.27 um row and the 0.048 um M4 track pitch
 set macro_halo 1.08
 set bank_channel 16.416            ;# 14 um of tapped row plus a halo on each side
+# The four banks of each row from west to east: the space before each bank and its orientation.
+# R0 has its pins on the west edge, MY on the east edge.
+set bank_columns [list $bank_channel R0 0 MY $bank_channel R0 0 MY]
+set lane_region_gap $bank_channel  ;# from the east banks to the lane region
 set tap_master TAPCELL_ASAP7_75t_$vt_first
 
 # PINS
@@ -79,6 +83,7 @@ set pin_edges {
 }
 set pin_middle_third {north south}
 set pin_source_lef ""               ;# an abstract whose pin positions are kept, if given
+set pin_order_lef ""                ;# an abstract whose pin order along each edge is kept, if given
 
 # SCAN
 set scan_core_chains 7
@@ -96,6 +101,10 @@ set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_straps {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0}
 set m8_straps {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0}
+# The first M9 strap is centred 3.5 um into the core, so that VSS has a strap at both the west and
+# the east edge: the detection buffer at the east edge dropped 28 mV on VSS when its nearest VSS
+# strap lay 41 um away.
+set m9_straps {-width 2.0 -spacing 23.0 -pitch 50.0 -offset 3.5}
 
 # ROUTING
 set signal_layers M2-M7
@@ -115,6 +124,7 @@ set ::env(MACRO_ROWS_HALO_Y) $macro_halo
 # flops without scan.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*}
 set place_density 0.60
+set lane_boxes {}                  ;# name prefix and box in um of each lane's starting place
 set place_setup_margin 0
 set port_buffers_at_pins 0         ;# 1 puts each port's buffer at its pin (flow/place.tcl)
 

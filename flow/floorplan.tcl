@@ -74,16 +74,15 @@ if {[llength $banks] != 8} {
 set bank_master_db [[ord::get_db] findMaster $bank_master]
 set bank_width [microns [$bank_master_db getWidth]]
 set bank_height [microns [$bank_master_db getHeight]]
-set pair_x [list [expr {$core_left + $bank_channel}] \
-                 [expr {$core_left + 2 * $bank_channel + 2 * $bank_width}]]
 set row_y [list [expr {$core_top - $bank_height}] $core_bottom]
 
 set index 0
 foreach y $row_y {
-  foreach x $pair_x {
-    place_macro -macro_name [lindex $banks $index] -location [list $x $y] -orientation R0 -exact
-    incr index
-    place_macro -macro_name [lindex $banks $index] -location [list [expr {$x + $bank_width}] $y] -orientation MY -exact
+  set x $core_left
+  foreach {space orient} $bank_columns {
+    set x [expr {$x + $space}]
+    place_macro -macro_name [lindex $banks $index] -location [list $x $y] -orientation $orient -exact
+    set x [expr {$x + $bank_width}]
     incr index
   }
 }
@@ -124,6 +123,37 @@ foreach inst [$block getInsts] {
 # no tap, which is why the channels are wider than 14 um.
 source $platform_dir/openRoad/tapcell.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ROUTING-ONLY GAPS
+# A row piece under 14 um still gets its end caps, so a gap narrower than a channel would take
+# cells on untapped rows. Such pieces go, with their end caps, and the gap carries routing alone.
+set row_min [expr {round(14.0 * $dbu)}]
+set short_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < $row_min} {
+    lappend short_rows [$row getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_master} {
+    continue
+  }
+  set origin [$inst getLocation]
+  foreach box $short_rows {
+    if {[lindex $origin 0] >= [$box xMin] && [lindex $origin 0] < [$box xMax] && [lindex $origin 1] == [$box yMin]} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < $row_min} {
+    odb::dbRow_destroy $row
+  }
+}
+if {[llength $short_rows]} {
+  puts "Rows: [llength $short_rows] pieces under 14 um removed with their end caps"
+}
 
 # SCAN FLOPS
 scan_swap_flops
@@ -175,6 +205,112 @@ proc place_pins_from_lef {path} {
   puts "Pins: $placed placed as in $path"
 }
 
+# Every signal pin keeps the edge, layer, shape and order along its edge that a given abstract has,
+# at a place scaled to this die and moved onto a track of its layer, so that a new outline keeps the
+# pin order of a released one.
+proc place_pins_in_order {path die_width die_height} {
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pins {}
+  set pin ""
+  set signal 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      SIZE {
+        if {$pin eq ""} {
+          set old_width [lindex $words 1]
+          set old_height [lindex $words 3]
+        }
+      }
+      PIN {
+        set pin [lindex $words 1]
+        set signal 0
+      }
+      USE {
+        set signal [expr {[lindex $words 1] eq "SIGNAL"}]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin eq "" || !$signal} {
+          continue
+        }
+        lappend pins [list $pin $layer {*}[lrange $words 1 4]]
+        set pin ""
+      }
+    }
+  }
+
+  # Edge and place along it
+  set edges {west {} east {} north {} south {}}
+  foreach entry $pins {
+    lassign $entry name layer x0 y0 x1 y1
+    if {$x0 == 0} {
+      dict lappend edges west [list [expr {($y0 + $y1) / 2.0}] $entry]
+    } elseif {$x1 == $old_width} {
+      dict lappend edges east [list [expr {($y0 + $y1) / 2.0}] $entry]
+    } elseif {$y1 == $old_height} {
+      dict lappend edges north [list [expr {($x0 + $x1) / 2.0}] $entry]
+    } elseif {$y0 == 0} {
+      dict lappend edges south [list [expr {($x0 + $x1) / 2.0}] $entry]
+    } else {
+      error "$path: pin $name lies on no edge"
+    }
+  }
+
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set placed 0
+  dict for {edge members} $edges {
+    set along_y [expr {$edge in {west east}}]
+    set scale [expr {$along_y ? $die_height / $old_height : $die_width / $old_width}]
+    set previous -1
+    foreach member [lsort -real -index 0 $members] {
+      lassign $member position entry
+      lassign $entry name layer x0 y0 x1 y1
+      set grid [$block findTrackGrid [$tech findLayer $layer]]
+      set tracks [expr {$along_y ? [$grid getGridY] : [$grid getGridX]}]
+
+      # The scaled place moves to the nearest track, and on to two tracks past the pin before it.
+      set origin [lindex $tracks 0]
+      set step [expr {[lindex $tracks 1] - $origin}]
+      set index [expr {round(($position * $scale * $dbu - $origin) / $step)}]
+      if {$previous >= 0} {
+        set index [expr {max($index, $previous + 2)}]
+      }
+      set previous $index
+      set track [expr {$origin + $index * $step}]
+
+      set width [expr {$x1 - $x0}]
+      set height [expr {$y1 - $y0}]
+      set along [expr {double($track) / $dbu}]
+      switch -- $edge {
+        west  { set location [list [expr {$width / 2.0}] $along] }
+        east  { set location [list [expr {$die_width - $width / 2.0}] $along] }
+        north { set location [list $along [expr {$die_height - $height / 2.0}]] }
+        south { set location [list $along [expr {$height / 2.0}]] }
+      }
+      place_pin -pin_name $name -layer $layer -placed_status -location $location -pin_size [list $width $height]
+      incr placed
+    }
+  }
+
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "$path orders $placed pins, the design has $signals"
+  }
+  puts "Pins: $placed placed in the order of $path"
+}
+
 # PINS
 # Each bit of the point-cloud bus leaves the south edge straight below where it enters the north
 # edge, so that the bus runs north to south without jogs. The outputs follow their inputs and take
@@ -217,10 +353,12 @@ foreach {edge patterns} $pin_edges {
   }
   set_io_pin_constraint -pin_names $names -region $region
 }
-if {$pin_source_lef eq ""} {
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-} else {
+if {$pin_source_lef ne ""} {
   place_pins_from_lef $pin_source_lef
+} elseif {$pin_order_lef ne ""} {
+  place_pins_in_order $pin_order_lef $die_width $die_height
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
 
 # POWER GRID
@@ -238,10 +376,7 @@ add_pdn_stripe -grid core -layer M7 {*}$m7_straps
 # M8 carries the current across the bank rows to the VSS and VDD straps of M9, so its straps
 # stand every 5.4 um, and M9 takes the largest width that the M8 rules allow.
 add_pdn_stripe -grid core -layer M8 {*}$m8_straps
-# The first M9 strap is centred 3.5 um into the core, so that VSS has a strap at both the west and
-# the east edge: the detection buffer at the east edge dropped 28 mV on VSS when its nearest VSS
-# strap lay 41 um away.
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 3.5
+add_pdn_stripe -grid core -layer M9 {*}$m9_straps
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
