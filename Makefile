@@ -20,6 +20,9 @@ SIGNOFF_HOME ?= /opt/signoff
 # rdi_1250_eco1). An ECO level keeps its grade's constraints and flow settings, takes its RTL and
 # bench from the patched copy in build/eco1/src, and starts its layout from the grade's final
 # database as make rebuilds it.
+# Release 1.3 is the compact derivative (level rdi_compact): release 1.2's function from the same
+# patched copy, laid out afresh in a smaller die with its own floorplan, flow settings, build
+# folder and hand-off views. It keeps release 1.0's clocks and constraints.
 LEVEL ?= rdi
 ECO_LEVELS := rdi_eco1 rdi_1250_eco1
 BASE_LEVEL := $(patsubst %_eco1,%,$(LEVEL))
@@ -30,6 +33,14 @@ FUNC_SDC := constraints/rdi_func.sdc
 HANDOFF_COMMITTED := handoff
 LEVEL_FLOW_CONFIG :=
 UNIT_IMAGE := runs/units.png
+else ifeq ($(LEVEL),rdi_compact)
+BUILD := build/$(LEVEL)
+DESIGN := designs/$(LEVEL).json
+FUNC_SDC := constraints/rdi_func.sdc
+HANDOFF_COMMITTED := handoff/$(LEVEL)
+LEVEL_FLOW_CONFIG := flow/$(LEVEL).tcl
+UNIT_IMAGE := runs/units_$(LEVEL).png
+PATCHED_SOURCES := 1
 else
 BUILD := build/$(LEVEL)
 DESIGN := designs/$(LEVEL).json
@@ -42,6 +53,7 @@ OUTLINE_NETLIST := build/synth/rdi.v
 endif
 ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
 ECO_LEVEL := 1
+PATCHED_SOURCES := 1
 BASE_BUILD := $(if $(filter rdi,$(BASE_LEVEL)),build,build/$(BASE_LEVEL))
 endif
 
@@ -79,7 +91,7 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_RELEASED_SOURCES)
 
 eco-sources: $(ECO_SRC)/applied
 
-ifdef ECO_LEVEL
+ifdef PATCHED_SOURCES
 $(filter $(ECO_SRC)/%,$(RTL_FILES) $(BENCH_FILES)) $(ECO_SRC)/tests/idle/rdi_idle_tb.sv: $(ECO_SRC)/applied ;
 endif
 
@@ -224,7 +236,7 @@ xprop-case:
 
 IDLE_TOP := rdi_idle_tb
 IDLE_DIR := $(BUILD)/idle
-IDLE_BENCH_FILES := $(if $(ECO_LEVEL),$(ECO_SRC)/)tb/rdi_model_pkg.sv $(if $(ECO_LEVEL),$(ECO_SRC)/)tests/idle/rdi_idle_tb.sv
+IDLE_BENCH_FILES := $(if $(PATCHED_SOURCES),$(ECO_SRC)/)tb/rdi_model_pkg.sv $(if $(PATCHED_SOURCES),$(ECO_SRC)/)tests/idle/rdi_idle_tb.sv
 IDLE_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(IDLE_BENCH_FILES)
 read_extra_bench = python3 -c 'import re, sys, tomllib; t = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
   b = [b for b in t["extra_bench"] if b["top"] == "$(IDLE_TOP)"][0]; print(eval(sys.argv[1]))'
@@ -577,7 +589,7 @@ ci: check place floorplan-check equiv early handoff-check released-def released-
 	@echo "CI targets made at level $(LEVEL): $^"
 endif
 
-check: $(if $(ECO_LEVEL),eco-sources)
+check: $(if $(PATCHED_SOURCES),eco-sources)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 floorplan-check: $(PLACED)
