@@ -85,6 +85,7 @@ endif
 
 # The unit bench of the frame number, with its bad case of the wrap.
 include tests/eco/frame_number.mk
+include tests/frame_wrap/frame_wrap.mk
 
 SHIFT_SDC := constraints/rdi_shift.sdc
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
