@@ -1,20 +1,5 @@
 `timescale 1ns/1ps
-// Long run of the whole patched top at its ports, so that FRAME (det_tdata[63:56]) wraps from 255
-// to 0. The sign-off bench never counts past frame 11, and the unit bench of tests/eco sees only the
-// frame control, so this run closes the wrap at the ports.
-//
-// Every frame has one hypothesis (H = 1) and a spectrum of 32 chirps that each end with an early
-// spec_tlast on one of their first four beats, so its capture is short (doc/interface.rst, "Frame
-// capture"): a frame takes about 6,400 core cycles, most of them the one pass of 4,096. Each start
-// is made by the register port as software makes it, and must be answered by STARTED. Every
-// detection beat is compared, all 64 bits and det_tlast, with the patched model (rdi_model_pkg),
-// which numbers the frames: 255 after the core reset and one more for each accepted start. Now and
-// then a start is refused for its configuration or a start or an abort is dropped because the core
-// is busy, and neither may count.
-//
-// The bench sees only ports, and uses no DPI and no files. It ends with one verdict line,
-// FRAME WRAP PASS or FRAME WRAP FAIL: <first error>, and exits non-zero on a failure. Plusargs:
-// +starts=N accepted starts (260, at least 257), +seed=N, +period_ns=P core clock period.
+// Long run of short frames at the ports of the patched top, through the wrap of FRAME.
 module rdi_frame_wrap_tb;
   import rdi_model_pkg::*;
 
