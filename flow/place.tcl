@@ -30,7 +30,7 @@ if {[llength $lane_boxes] == 0} {
   foreach {prefix box} $lane_boxes {
     set members {}
     foreach inst [$block getInsts] {
-      if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isCore]} {
+      if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0 && [[$inst getMaster] isCore]} {
         lappend members $inst
       }
     }
