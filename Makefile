@@ -117,7 +117,7 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: grade eco1 grade-eco1 eco-sources level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: trial floorplan-case grade eco1 grade-eco1 eco-sources level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 # Level rdi's make also builds the speed grade and both ECO levels.
 ifeq ($(LEVEL),rdi)
@@ -288,6 +288,7 @@ idle-case-store:
 # Cells and area by unit of the synthesized netlist, and the final layout drawn by the same units.
 # The inputs may come from another build, for example UNIT_NETLIST=/path/to/build/synth/rdi.v.
 UNIT_DIR := $(BUILD)/units
+UNIT_PLAN ?= $(if $(filter rdi_compact,$(LEVEL)),compact)
 UNIT_NETLIST ?= $(NETLIST)
 UNIT_DEF ?= $(FINAL_DEF)
 UNIT_LAYOUT_NETLIST ?= $(FINAL_NETLIST)
@@ -301,7 +302,7 @@ unit-table: $(UNIT_NETLIST)
 
 unit-picture: $(UNIT_DEF) $(UNIT_LAYOUT_NETLIST)
 	$(PYTHON) scripts/unit_picture.py $(UNIT_LIBS) --lefs '$(strip $(UNIT_LEFS))' --def $(UNIT_DEF) \
-	  --netlist $(UNIT_LAYOUT_NETLIST) --image $(UNIT_IMAGE) --out $(UNIT_DIR)/layout.txt
+	  --netlist $(UNIT_LAYOUT_NETLIST) --image $(UNIT_IMAGE) --out $(UNIT_DIR)/layout.txt $(if $(UNIT_PLAN),--plan $(UNIT_PLAN)) $(if $(UNIT_OVERFLOW),--overflow $(UNIT_OVERFLOW))
 
 # The ECO level's final layout with the cells that the ECO added, the port buffers that it took over
 # and the DRC windows that hold the new cells.
@@ -362,6 +363,26 @@ drc-windows-case:
 	! $(PYTHON) scripts/drc_windows.py $(DRC_WINDOWS_CASE_DIR)/run > $(DRC_WINDOWS_CASE_DIR)/check.log 2>&1
 	grep -q '^FAIL .*/run: no window of the deck found$$' $(DRC_WINDOWS_CASE_DIR)/check.log
 	grep -q '^DRC WINDOWS FAIL$$' $(DRC_WINDOWS_CASE_DIR)/check.log
+
+# TRIAL PLACEMENT
+# An arrangement of the compact level's chirp store by name (make LEVEL=rdi_compact trial
+# ARRANGEMENT=two_channels), taken through placement and the clock tree to global route in its own
+# folder, with its unit picture. The flow settings file names the arrangements.
+ARRANGEMENT ?= one_channel
+TRIAL_DIR := $(BUILD)/trial-$(ARRANGEMENT)
+TRIAL_SETTINGS = $(LAYOUT_SETTINGS) RESULTS_DIR=$(CURDIR)/$(TRIAL_DIR) REPORTS_DIR=$(CURDIR)/$(TRIAL_DIR)/reports \
+  COMPACT_STORE=$(ARRANGEMENT) LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+trial: $(NETLIST)
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)/reports
+	env $(TRIAL_SETTINGS) $(call layout_checked,flow/floorplan.tcl,$(TRIAL_DIR)/floorplan.log)
+	env $(TRIAL_SETTINGS) $(call layout_checked,flow/place.tcl,$(TRIAL_DIR)/place.log)
+	env $(TRIAL_SETTINGS) $(call layout,flow/cts.tcl,$(TRIAL_DIR)/cts.log)
+	env $(TRIAL_SETTINGS) $(call layout,scripts/trial_global_route.tcl,$(TRIAL_DIR)/global_route.log)
+	grep -v TAPCELL_ $(TRIAL_DIR)/2_place.v > $(TRIAL_DIR)/2_place_cells.v
+	$(MAKE) LEVEL=$(LEVEL) unit-picture UNIT_DEF=$(TRIAL_DIR)/2_place.def UNIT_LAYOUT_NETLIST=$(TRIAL_DIR)/2_place_cells.v \
+	  UNIT_IMAGE=$(TRIAL_DIR)/units.png UNIT_DIR=$(TRIAL_DIR)/units UNIT_OVERFLOW=$(TRIAL_DIR)/reports/trial_congestion.rpt UNIT_PLAN=$(if $(filter two_channels,$(ARRANGEMENT)),compact-two-channels,compact)
 
 # PATH CLASSES
 # Setup endpoints of functional mode at SS by class, with their count, those within 5% of the
@@ -562,7 +583,7 @@ endif
 own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(LEVEL_CHECKS)
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
 	$(if $(OUTLINE_NETLIST),$(MAKE) LEVEL=rdi synth)
-	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(FINAL_DEF) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
+	env $(LAYOUT_SETTINGS) CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CURDIR)/$(FINAL_DEF) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
 	  openroad -exit scripts/check_floorplan.tcl
 	env $(LAYOUT_SETTINGS) CLOCK_MODES='func $(CURDIR)/$(FUNC_SDC) shift $(CURDIR)/$(SHIFT_SDC)' \
 	  openroad -exit -no_init scripts/clock_report.tcl
@@ -595,8 +616,24 @@ check: $(if $(PATCHED_SOURCES),eco-sources)
 
 floorplan-check: $(PLACED)
 	$(if $(OUTLINE_NETLIST),$(MAKE) LEVEL=rdi synth)
-	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(PLACED) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
+	env $(LAYOUT_SETTINGS) CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CURDIR)/$(PLACED) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
 	  openroad -exit scripts/check_floorplan.tcl
+
+# The compact level's floorplan check must fail on a placed DEF with the die too large, two pins
+# out of release 1.0's order and a row in the west routing gap, and on a netlist far under its
+# starting utilization.
+FLOORPLAN_CASE_DIR := $(BUILD)/floorplan-case
+
+floorplan-case: $(PLACED)
+	rm -rf $(FLOORPLAN_CASE_DIR)
+	mkdir -p $(FLOORPLAN_CASE_DIR)
+	$(PYTHON) tests/cases/floorplan_edits.py $(PLACED) $(FLOORPLAN_CASE_DIR)/2_place.def
+	! env $(LAYOUT_SETTINGS) CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CURDIR)/$(FLOORPLAN_CASE_DIR)/2_place.def \
+	  OUTLINE_NETLIST=$(CURDIR)/tests/cases/unit_map_twice.v openroad -exit scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/check.log 2>&1
+	grep -q '^FAIL  outline.die: die 201.44 x 103.68 um, 20885.3 um2 (at most 19000)' $(FLOORPLAN_CASE_DIR)/check.log
+	grep -q '^FAIL  outline.utilization: ' $(FLOORPLAN_CASE_DIR)/check.log
+	grep -q '^FAIL  macros.south.channels: spaces west 4.320 um with rows' $(FLOORPLAN_CASE_DIR)/check.log
+	grep -q '^FAIL  pins.order: west edge: spec_tdata\[1\] at place [0-9]*, the reference has spec_tdata\[0\]' $(FLOORPLAN_CASE_DIR)/check.log
 
 # Each own check must fail on its bad case.
 cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case scan-enable-case handoff-case \

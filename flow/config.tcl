@@ -124,7 +124,6 @@ set ::env(MACRO_ROWS_HALO_Y) $macro_halo
 # flops without scan.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*}
 set place_density 0.60
-set lane_boxes {}                  ;# name prefix and box in um of each lane's starting place
 set place_setup_margin 0
 set port_buffers_at_pins 0         ;# 1 puts each port's buffer at its pin (flow/place.tcl)
 

@@ -18,49 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 flow_hook PRE_GLOBAL_PLACE_TCL
 
 # GLOBAL PLACEMENT
-# A level may give each lane a box to start from. The first placement is then only the least wire
-# length, each lane's registers are moved into its box with their relative places kept, and the
-# timing-driven placement goes on from there, free to move them out again.
-if {[llength $lane_boxes] == 0} {
-  global_placement -timing_driven -density $place_density
-} else {
-  global_placement -skip_nesterov_place
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach {prefix box} $lane_boxes {
-    set members {}
-    foreach inst [$block getInsts] {
-      if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0 && [[$inst getMaster] isCore]} {
-        lappend members $inst
-      }
-    }
-    if {[llength $members] == 0} {
-      error "lane box $prefix matches no cell"
-    }
-    set x_low 1e12
-    set y_low 1e12
-    set x_high -1e12
-    set y_high -1e12
-    foreach inst $members {
-      lassign [$inst getLocation] x y
-      set x_low [expr {min($x_low, $x)}]
-      set y_low [expr {min($y_low, $y)}]
-      set x_high [expr {max($x_high, $x)}]
-      set y_high [expr {max($y_high, $y)}]
-    }
-    lassign $box left bottom right top
-    set x_scale [expr {($right - $left) * $dbu / max(1.0, $x_high - $x_low)}]
-    set y_scale [expr {($top - $bottom) * $dbu / max(1.0, $y_high - $y_low)}]
-    foreach inst $members {
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {round($left * $dbu + ($x - $x_low) * $x_scale)}] \
-        [expr {round($bottom * $dbu + ($y - $y_low) * $y_scale)}]
-    }
-    puts [format "Lane box %s: %d registers and gates moved into (%.2f, %.2f) to (%.2f, %.2f)" \
-      $prefix [llength $members] $left $bottom $right $top]
-  }
-  global_placement -timing_driven -density $place_density -skip_initial_place
-}
+global_placement -timing_driven -density $place_density
 
 # SCAN STITCH
 scan_stitch_chains

@@ -4,11 +4,14 @@
 # 1.75, the widest at this height under the limit.
 set core_utilization 0.62
 set core_aspect 1.75
-set frozen_core_width [flow_setting COMPACT_CORE_WIDTH 177.12]
-set frozen_core_height [flow_setting COMPACT_CORE_HEIGHT 99.36]
+set frozen_core_width 177.12
+set frozen_core_height 99.36
 
 # CHIRP STORE
-set store_arrangement [flow_setting COMPACT_STORE two_channels]
+# Two arrangements were placed on this outline (runs/r19_compact_trials.rst). One channel and a
+# routing gap gave the shorter wires, the better slack and the least overflow at global route. The
+# trial target places the other again by its name.
+set store_arrangement [flow_setting COMPACT_STORE one_channel]
 switch -- $store_arrangement {
   two_channels {
     # A channel at the west edge and one between the pairs. The east bank of each row faces the
@@ -18,7 +21,7 @@ switch -- $store_arrangement {
   one_channel {
     # Only the channel between the pairs holds cells. The west bank of each row faces a routing
     # gap at the core edge, too narrow for a tapped row, and the east bank faces the lane region.
-    set bank_columns [list [flow_setting COMPACT_WEST_GAP 4.32] R0 0 MY $bank_channel R0 0 MY]
+    set bank_columns [list 4.32 R0 0 MY $bank_channel R0 0 MY]
   }
   default {
     error "unknown chirp store arrangement $store_arrangement"
@@ -46,20 +49,3 @@ set shift_crossing_hold {core_clk fabric_clk 31.0 fabric_clk core_clk 31.0}
 
 # LANES
 set lane_region_gap $macro_halo
-if {[flow_setting COMPACT_LANE_BOXES 0]} {
-  set store_width 0.0
-  foreach {space orient} $bank_columns {
-    set store_width [expr {$store_width + $space + 16.72}]
-  }
-  set lane_left [expr {$core_margin + $store_width + $macro_halo}]
-  set lane_right 160.0
-  set column_width [expr {($lane_right - $lane_left) / 3}]
-  set lane_boxes {}
-  foreach lane {0 1 2 3 4 5} {
-    set column [expr {$lane / 2}]
-    set row [expr {$lane % 2}]
-    set left [expr {$lane_left + $column * $column_width}]
-    set bottom [expr {$row ? 2.16 : 51.84}]
-    lappend lane_boxes "u_engine.g_lane\[$lane\]." [list $left $bottom [expr {$left + $column_width}] [expr {$bottom + 49.68}]]
-  }
-}

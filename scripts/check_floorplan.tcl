@@ -2,10 +2,27 @@ set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : 
 source $config_file
 
 set def_file [flow_setting CHECK_DEF $results_dir/2_place.def]
+set level [flow_setting CHECK_LEVEL rdi]
 set utilization_tolerance 1.0      ;# percentage points, covers the 2.16 um outline step
 set aspect_tolerance 0.01
-set channel_min 14.0
+set channel_min 16.2               ;# 14 um of tapped row and a halo on each side
 set row_min 14.0
+
+# OUTLINE TARGETS
+# Releases 1.0 to 1.2 keep the outline frozen at RTL freeze, twice as wide as tall at 48%. The
+# compact derivative has a die of at most 19,000 um2 at an aspect of 1.5 to 2.0 and about 62%, and
+# keeps release 1.0's pin order along each edge.
+if {$level eq "rdi_compact"} {
+  set target_utilization 62.0
+  set target_aspect {1.5 2.0}
+  set target_die_area 19000.0
+  set order_reference $flow_root/handoff/rdi.lef
+} else {
+  set target_utilization 48.0
+  set target_aspect {2.0 2.0}
+  set target_die_area ""
+  set order_reference ""
+}
 set required_edges {
   spec_*       west
   ctrl_*       west
@@ -37,8 +54,8 @@ proc layer_index {layer} {
 }
 
 # SETTINGS
-result [expr {abs($core_utilization - 0.48) < 1e-9}] settings.utilization "core_utilization $core_utilization"
-result [expr {abs($core_aspect - 2.0) < 1e-9}] settings.aspect "core_aspect $core_aspect"
+result [expr {abs($core_utilization * 100 - $target_utilization) < 1e-9}] settings.utilization "core_utilization $core_utilization"
+result [expr {$core_aspect >= [lindex $target_aspect 0] && $core_aspect <= [lindex $target_aspect 1]}] settings.aspect "core_aspect $core_aspect"
 
 set top_layer [lindex [split $signal_layers -] end]
 set layers_ok [expr {[layer_index $top_layer] <= [layer_index M7] && [layer_index $max_signal_layer] <= [layer_index M7] \
@@ -87,8 +104,16 @@ set die [$block getDieArea]
 
 # OUTLINE AND UTILIZATION
 set aspect [expr {double([$core dx]) / [$core dy]}]
-result [expr {abs($aspect - 2.0) <= 2.0 * $aspect_tolerance}] outline.aspect \
-  [format "core %.3f x %.3f um, width over height %.4f" [um [$core dx]] [um [$core dy]] $aspect]
+lassign $target_aspect aspect_low aspect_high
+result [expr {$aspect >= $aspect_low * (1 - $aspect_tolerance) && $aspect <= $aspect_high * (1 + $aspect_tolerance)}] outline.aspect \
+  [format "core %.3f x %.3f um, width over height %.4f (%s to %s)" [um [$core dx]] [um [$core dy]] $aspect $aspect_low $aspect_high]
+if {$target_die_area ne ""} {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  set die_aspect [expr {double([$die dx]) / [$die dy]}]
+  result [expr {$die_area <= $target_die_area && $die_aspect >= $aspect_low && $die_aspect <= $aspect_high}] outline.die \
+    [format "die %.2f x %.2f um, %.1f um2 (at most %.0f), width over height %.4f" [um [$die dx]] [um [$die dy]] \
+    $die_area $target_die_area $die_aspect]
+}
 
 # The starting utilization counts the synthesized netlist, before scan and repair. The outline was
 # fixed from the netlist at RTL freeze, and a level that keeps a frozen outline names that netlist
@@ -114,10 +139,10 @@ set outline_netlist [flow_setting OUTLINE_NETLIST $netlist]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 lassign [netlist_area $outline_netlist] netlist_area netlist_cells
 set utilization [expr {100.0 * $netlist_area / $core_area}]
-result [expr {abs($utilization - 48.0) <= $utilization_tolerance}] outline.utilization \
-  [format "%.2f %% of %.1f um2 from %d cells and macros of %s (48 +- %.1f)" \
+result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] outline.utilization \
+  [format "%.2f %% of %.1f um2 from %d cells and macros of %s (%.0f +- %.1f)" \
   $utilization $core_area $netlist_cells [string map [list $flow_root/ ""] $outline_netlist] \
-  $utilization_tolerance]
+  $target_utilization $utilization_tolerance]
 if {[file normalize $outline_netlist] ne [file normalize $netlist]} {
   lassign [netlist_area $netlist] own_area own_cells
   puts [format "INFO  this level's netlist: %.2f %% from %d cells and macros on the same outline" \
@@ -151,6 +176,7 @@ proc pin_side {inst} {
 }
 
 set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set halo [expr {round($macro_halo * $dbu)}]
 foreach {row edge} {north yMax south yMin} {
   set members {}
   foreach bank $banks {
@@ -180,8 +206,6 @@ foreach {row edge} {north yMax south yMin} {
   set abut [expr {[$second xMin] == [$first xMax] && [$fourth xMin] == [$third xMax]}]
   result $abut macros.$row.pairs "back-to-back pairs [expr {$abut ? {abut} : {do not abut}}]"
 
-  set west_channel [um [expr {[$first xMin] - [$core xMin]}]]
-  set middle_channel [um [expr {[$third xMin] - [$second xMax]}]]
   set east_limit [$core xMax]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -189,10 +213,35 @@ foreach {row edge} {north yMax south yMin} {
       set east_limit [expr {min($east_limit, [$box xMin])}]
     }
   }
-  set east_channel [um [expr {$east_limit - [$fourth xMax]}]]
-  result [expr {$west_channel >= $channel_min && $middle_channel >= $channel_min && $east_channel >= $channel_min \
-    && [$fourth xMax] < $core_middle_x}] macros.$row.channels \
-    [format "channels %.3f, %.3f and %.3f um, banks end at x %.3f um, core middle at %.3f um" $west_channel $middle_channel $east_channel [um [$fourth xMax]] [um $core_middle_x]]
+
+  # A space beside the banks that holds rows is a channel and must be wide enough for tapped rows.
+  # One without rows carries routing alone.
+  set spaces [list west [$core xMin] [$first xMin] middle [$second xMax] [$third xMin] east [$fourth xMax] $east_limit]
+  set spaces_ok [expr {[$fourth xMax] < $core_middle_x}]
+  set space_detail {}
+  foreach {name low high} $spaces {
+    set rows_inside 0
+    foreach bank_row [$block getRows] {
+      set box [$bank_row getBBox]
+      if {[$box xMax] > $low && [$box xMin] < $high && [$box yMin] >= [$first yMin] - $halo \
+          && [$box yMax] <= [$first yMax] + $halo} {
+        set rows_inside 1
+        break
+      }
+    }
+    set width [um [expr {$high - $low}]]
+    if {$rows_inside} {
+      if {$width < $channel_min} {
+        set spaces_ok 0
+      }
+      lappend space_detail [format "%s %.3f um with rows" $name $width]
+    } else {
+      lappend space_detail [format "%s %.3f um without rows" $name $width]
+    }
+  }
+  result $spaces_ok macros.$row.channels \
+    [format "spaces %s (at least %.1f with rows), banks end at x %.3f um, core middle at %.3f um" [join $space_detail ", "] \
+    $channel_min [um [$fourth xMax]] [um $core_middle_x]]
 }
 
 if {[llength $buffers] == 1} {
@@ -206,7 +255,6 @@ if {[llength $buffers] == 1} {
 }
 
 # KEEP-OUTS AND ROWS
-set halo [expr {round($macro_halo * $dbu)}]
 set macro_boxes {}
 foreach inst [concat $banks $buffers] {
   set box [$inst getBBox]
@@ -337,6 +385,91 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $edge_failures] == 0}] pins.edges \
   "$signal_ports signal ports, [llength $edge_failures] misplaced[expr {[llength $edge_failures] ? ", such as [lindex $edge_failures 0]" : ""}]"
+
+# The order of the signal pins along each edge, from west to east or south to north, against a
+# reference abstract where the level keeps one.
+proc edge_order {pins} {
+  set order {}
+  foreach edge {west east north south} {
+    set members {}
+    foreach {name edge_of position} $pins {
+      if {$edge_of eq $edge} {
+        lappend members [list $position $name]
+      }
+    }
+    set names {}
+    foreach member [lsort -real -index 0 $members] {
+      lappend names [lindex $member 1]
+    }
+    dict set order $edge $names
+  }
+  return $order
+}
+
+if {$order_reference ne ""} {
+  set reference_pins {}
+  set stream [open $order_reference]
+  set name ""
+  set signal 0
+  foreach line [split [read $stream] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      SIZE { if {$name eq ""} { lassign [list [lindex $words 1] [lindex $words 3]] reference_width reference_height } }
+      PIN { set name [lindex $words 1]; set signal 0 }
+      USE { set signal [expr {[lindex $words 1] eq "SIGNAL"}] }
+      RECT {
+        if {$name ne "" && $signal} {
+          lassign [lrange $words 1 4] x0 y0 x1 y1
+          if {$x0 == 0} {
+            lappend reference_pins $name west [expr {$y0 + $y1}]
+          } elseif {$x1 == $reference_width} {
+            lappend reference_pins $name east [expr {$y0 + $y1}]
+          } elseif {$y1 == $reference_height} {
+            lappend reference_pins $name north [expr {$x0 + $x1}]
+          } else {
+            lappend reference_pins $name south [expr {$x0 + $x1}]
+          }
+          set name ""
+        }
+      }
+    }
+  }
+  close $stream
+
+  set own_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box xMin] == [$die xMin]} {
+      lappend own_pins [$bterm getName] west [expr {[$box yMin] + [$box yMax]}]
+    } elseif {[$box xMax] == [$die xMax]} {
+      lappend own_pins [$bterm getName] east [expr {[$box yMin] + [$box yMax]}]
+    } elseif {[$box yMax] == [$die yMax]} {
+      lappend own_pins [$bterm getName] north [expr {[$box xMin] + [$box xMax]}]
+    } else {
+      lappend own_pins [$bterm getName] south [expr {[$box xMin] + [$box xMax]}]
+    }
+  }
+  set reference_order [edge_order $reference_pins]
+  set own_order [edge_order $own_pins]
+  set order_failures {}
+  foreach edge {west east north south} {
+    set expected [dict get $reference_order $edge]
+    set found [dict get $own_order $edge]
+    if {$expected ne $found} {
+      set index 0
+      while {[lindex $expected $index] eq [lindex $found $index]} {
+        incr index
+      }
+      lappend order_failures "$edge edge: [lindex $found $index] at place [expr {$index + 1}], the reference has [lindex $expected $index]"
+    }
+  }
+  result [expr {[llength $order_failures] == 0}] pins.order \
+    [expr {[llength $order_failures] ? [join $order_failures "; "] : "the order along every edge of [file tail $order_reference]"}]
+}
+
 result [expr {[llength $high_pins] == 0}] pins.layers \
   "[llength $high_pins] signal ports above M7[expr {[llength $high_pins] ? ", such as [lindex $high_pins 0]" : ""}]"
 

@@ -32,33 +32,79 @@ STRAP_COLOURS = {"VDD": 0xc00000, "VSS": 0x0000c0}
 STRAP_LINE = 0.3                    # um, drawn width of an M9 strap
 
 # PLAN REGIONS
-# Regions of the floorplan in the plan, in um from the die origin. The banks and their three
-# channels take the core west of x = 118.3 um, the band between the bank rows runs across them, and
-# the lanes fill the core from there to the detection buffer's halo at x = 196 um. The bus pins are
-# in the middle third of the die width. A cell counts in the first area that holds its centre, so
-# the band keeps its part of the channels.
-CORE = (2.16, 2.16, 213.84, 108.0)
-AREAS = [
-    ("band", (2.16, 44.16, 118.3, 66.0)),
-    ("west channel", (2.16, 2.16, 18.58, 108.0)),
-    ("middle channel", (52.02, 2.16, 68.43, 108.0)),
-    ("east channel", (101.87, 2.16, 118.3, 108.0)),
-    ("lane region", (118.3, 2.16, 196.0, 108.0)),
-    ("east strip", (196.0, 2.16, 213.84, 108.0)),
-]
-STORE_PART = (2.16, 2.16, 118.3, 108.0)
-BAND = dict(AREAS)["band"]
-LANES = dict(AREAS)["lane region"]
-MIDDLE_THIRD = (72.0, 2.16, 144.0, 108.0)
-REGIONS = {
-    "capture": ("band, west part", BAND),
-    "chirp store": ("banks and channels, west of x 118.3", STORE_PART),
-    "window crossbar": ("band, east of capture", BAND),
-    "bus stage 1": ("middle third of the width", MIDDLE_THIRD),
-    "bus stage 2": ("middle third of the width", MIDDLE_THIRD),
+# Regions of the floorplan in the plan, in um from the die origin, for each outline. A region may
+# hold several boxes. A cell counts in the first area that holds its centre, so the band keeps its
+# part of the channels.
+# Release 1.0: the banks and their three channels take the core west of x = 118.3 um, the band
+# between the bank rows runs across them, and the lanes fill the core from there to the detection
+# buffer's halo at x = 196 um. The bus pins are in the middle third of the die width.
+# Compact derivative: a routing gap at the west edge, one channel between the bank pairs, the band
+# across the chirp store, and the lane region from the east banks to the east core edge, with the
+# detection buffer and the detection unit inside it. Its trial arrangement with two channels has a
+# west channel in place of the gap.
+PLANS = {
+    "rdi": {
+        "core": (2.16, 2.16, 213.84, 108.0),
+        "areas": [
+            ("band", (2.16, 44.16, 118.3, 66.0)),
+            ("west channel", (2.16, 2.16, 18.58, 108.0)),
+            ("middle channel", (52.02, 2.16, 68.43, 108.0)),
+            ("east channel", (101.87, 2.16, 118.3, 108.0)),
+            ("lane region", (118.3, 2.16, 196.0, 108.0)),
+            ("east strip", (196.0, 2.16, 213.84, 108.0)),
+        ],
+        "store": ("banks and channels, west of x 118.3", [(2.16, 2.16, 118.3, 108.0)]),
+        "middle third": [(72.0, 2.16, 144.0, 108.0)],
+        "window": ("band, east of capture", ["band"]),
+    },
+    "compact": {
+        "core": (2.16, 2.16, 179.28, 101.52),
+        "areas": [
+            ("band", (2.16, 44.16, 89.78, 59.52)),
+            ("west gap", (2.16, 2.16, 6.48, 101.52)),
+            ("middle channel", (39.92, 2.16, 56.34, 101.52)),
+            ("lane region", (89.78, 2.16, 179.28, 101.52)),
+        ],
+        "store": ("banks, gap and channel, west of x 89.8", [(2.16, 2.16, 89.78, 101.52)]),
+        "middle third": [(60.48, 2.16, 120.96, 101.52)],
+        "window": ("band and middle channel", ["band", "middle channel"]),
+    },
+    "compact-two-channels": {
+        "core": (2.16, 2.16, 179.28, 101.52),
+        "areas": [
+            ("band", (2.16, 44.16, 101.87, 59.52)),
+            ("west channel", (2.16, 2.16, 18.58, 101.52)),
+            ("middle channel", (52.02, 2.16, 68.43, 101.52)),
+            ("lane region", (101.87, 2.16, 179.28, 101.52)),
+        ],
+        "store": ("banks and channels, west of x 101.9", [(2.16, 2.16, 101.87, 101.52)]),
+        "middle third": [(60.48, 2.16, 120.96, 101.52)],
+        "window": ("band and middle channel", ["band", "middle channel"]),
+    },
 }
-for lane in range(6):
-    REGIONS[f"lane {lane}"] = ("lane region", LANES)
+
+
+def use_plan(name):
+    global CORE, AREAS, REGIONS
+    plan = PLANS[name]
+    CORE = plan["core"]
+    AREAS = plan["areas"]
+    boxes = dict(AREAS)
+    band = [boxes["band"]]
+    lanes = [boxes["lane region"]]
+    window_text, window_areas = plan["window"]
+    REGIONS = {
+        "capture": ("band, west part", band),
+        "chirp store": plan["store"],
+        "window crossbar": (window_text, [boxes[area] for area in window_areas]),
+        "bus stage 1": ("middle third of the width", plan["middle third"]),
+        "bus stage 2": ("middle third of the width", plan["middle third"]),
+    }
+    for lane in range(6):
+        REGIONS[f"lane {lane}"] = ("lane region", lanes)
+
+
+use_plan("rdi")
 LANDED_SHARE = 0.9                  # share of a unit's cells inside its region
 
 
@@ -188,9 +234,9 @@ def landing(cells):
             "areas": area_shares(centres),
         }
         if unit in REGIONS:
-            text, box = REGIONS[unit]
+            text, boxes = REGIONS[unit]
             row["plan"] = text
-            row["share"] = sum(1 for x, y in centres if inside(box, x, y)) / len(members)
+            row["share"] = sum(1 for x, y in centres if any(inside(box, x, y) for box in boxes)) / len(members)
             row["landed"] = "yes" if row["share"] >= LANDED_SHARE else "no"
         rows.append(row)
     return rows
@@ -235,8 +281,22 @@ def format_landing(rows, source):
     return "\n".join(lines) + "\n"
 
 
+# GLOBAL-ROUTE OVERFLOW
+# The boxes of the router's congestion report, one for each global-routing cell short of tracks.
+def read_overflow(path):
+    boxes = []
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    for line in Path(path).read_text(errors="replace").splitlines():
+        if "bbox" in line:
+            match = pattern.search(line)
+            if match is None:
+                raise PictureError(f"{path}: unread line {line.strip()}")
+            boxes.append(tuple(float(value) for value in match.groups()))
+    return boxes
+
+
 # PICTURE
-def draw(layout, cells, path, width_px):
+def draw(layout, cells, path, width_px, overflow=None):
     dbu = layout["dbu"]
     picture = db.Layout()
     picture.dbu = 1.0 / dbu
@@ -299,6 +359,12 @@ def draw(layout, cells, path, width_px):
         else:
             box(strap_layers[net], x0 / dbu, y0 / dbu - half, x1 / dbu, y0 / dbu + half)
 
+    # Overflow
+    if overflow is not None:
+        overflow_layer = layer(0xff0000, 0xff0000)
+        for x0, y0, x1, y1 in overflow:
+            box(overflow_layer, x0, y0, x1, y1)
+
     # Macro names, clear of the VDD straps across the banks
     macro_text = layer(0x000000, 0x000000)
     for cell in macros:
@@ -313,7 +379,7 @@ def draw(layout, cells, path, width_px):
     legend_x = die[2] + 5.0
     legend_width = 80.0
     text_size = 3.4
-    step = 5.7
+    step = 5.7 if overflow is None else 5.3
     y = die[3] - text_size
 
     def entry(index, words, line=False):
@@ -332,6 +398,8 @@ def draw(layout, cells, path, width_px):
     entry(macro_layer, "SRAM MACROS 9")
     for net, strap_layer in strap_layers.items():
         entry(strap_layer, f"M9 {net} STRAP", line=True)
+    if overflow is not None:
+        entry(overflow_layer, f"ROUTE OVERFLOW {len(overflow)} GCELLS")
     label(macro_text, "DRAWN BY SCRIPTS/UNIT_PICTURE.PY", legend_x, y + 2.0, 2.4)
 
     view = lay.LayoutView()
@@ -372,7 +440,10 @@ def main():
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=1400, help="picture width in pixels")
     parser.add_argument("--out", required=True, help="file for the landing table")
+    parser.add_argument("--plan", default="rdi", choices=sorted(PLANS), help="floorplan whose regions are judged")
+    parser.add_argument("--overflow", help="congestion report of the global router, drawn over the cells")
     args = parser.parse_args()
+    use_plan(args.plan)
 
     try:
         mapped, rows, totals = unit_map.build(args.netlist, args.cell_libs.split(),
@@ -380,7 +451,8 @@ def main():
         sizes = read_sizes(args.lefs.split())
         layout = read_def(args.def_file)
         cells = placed_cells(layout, mapped.records, sizes)
-        counts = draw(layout, cells, args.image, args.width)
+        overflow = read_overflow(args.overflow) if args.overflow else None
+        counts = draw(layout, cells, args.image, args.width, overflow)
     except (unit_map.MapError, PictureError, OSError) as error:
         print(f"UNIT PICTURE FAIL: {error}", file=sys.stderr)
         return 1
