@@ -262,3 +262,70 @@ repository that the ECO depends on.
      - ``make LEVEL=rdi_1250 released-def`` holds it to release 1.1's sha256 (091328fc...), as
        ``released-def`` holds release 1.0's.
      - CI, failing on ``make LEVEL=rdi_1250 released-def-case``
+
+Compact derivative
+------------------
+
+The compact derivative (level ``rdi_compact``) was reviewed against the requirements, the plan's
+section on it and the released project, working cases through ordinary operation, limits and mode
+changes, and budgets. The outline, starting utilization, pin pitch, cell count, frame and port
+budgets and the shift-mode hold promise were recomputed and held. The release of 1.2 was also read
+for what it leaves to its users (rows F3 to F5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A 3% limit lets the block take the SoC's share of the IR budget. The same 81 mA a rail on a
+       core a fifth smaller gives about 16 mV on each rail with release 1.0's grid, inside 3% but
+       24.3 and 27.7 mV with the SoC's 8.3 and 11.7 mV. A 178 um core also holds only four M9 straps
+       a rail, and with release 1.0's strap offset the last falls outside the core.
+     - high
+     - The block's drop is held to release 1.0's 12.7 mV on VDD and 9.3 mV on VSS, in mV. The grid
+       starts from the speed grade's, the M9 straps are centred from 1.06 um inside the core so that
+       four of each rail fit, and the integration notes give the current per rail and per bump.
+     - ``make LEVEL=rdi_compact ir-against-release`` in mV after the whole sign-off run, failing on
+       ``ir-against-release-case``
+   * - C2
+     - Channels too narrow for tapped rows hold no cells, so the bank-read registers, the hold cells
+       at the bank inputs, part of the window crossbar and the bus stages (about 3,600 cells) would
+       crowd the band and then the lanes. Counting synthesis area alone hid this.
+     - medium
+     - A channel that holds cells is at least 16.2 um wide, and a narrower space has its rows
+       removed and carries routing only. Each candidate arrangement is counted at release 1.0's
+       final cell sizes, with the density of the store side and of the lane region.
+     - the floorplan check (spaces with and without rows), failing on ``floorplan-case``; the trial
+       placements of runs/r19_compact_trials.rst
+   * - C3
+     - Spare flip-flops, one a cluster, are on no scan chain, so the scan check fails every build.
+     - low
+     - The scan check takes the committed spare list, confirms that those flip-flops are tied off,
+       leaves them out, and still fails on any other flip-flop off a chain.
+     - the scan shift of the compact layout, failing on ``scan-case-spare``
+   * - F3
+     - The README had grown to about 18 KB with three long tables, where a short one is asked for.
+     - low
+     - The README keeps the design, one picture, one table with a column per level and the open
+       items in brief. The detail of each release moved to "Releases", each figure with its run.
+     - reading README.rst
+   * - F4
+     - CI took 2,321 s against an aim of 20 minutes, because it took two layouts to the end for the
+       read-back of the views and the released DEFs.
+     - medium
+     - CI keeps every item that the requirements name at every level, and the checks on the final
+       layout run in ``make signoff``. The README says where each check runs.
+     - CI's own timing, printed by .ci/run
+   * - F5
+     - The top bench never counts past frame 11, so ``det_tdata[63:60]`` stuck at 0 passes it.
+     - medium
+     - A long run of the patched top at its ports takes 260 accepted starts of short one-hypothesis
+       frames and checks every detection beat, ``FRAME`` among its bits, against the patched model
+       through the wrap.
+     - ``make frame-wrap``, failing on ``frame-wrap-case`` (bit 63 stuck at 0, caught at the 129th
+       start)

@@ -8,8 +8,8 @@ placement is with ideal clocks. Overflow is the global router's at the end, DRC 
 violations after detailed routing. Area is standard cells without macros. The sign-off figures of
 the last recorded run of each level are in signoff.csv. Rows r01 to r10 are release 1.0 (level
 ``rdi``, 888.89 ps), rows r11 to r16 the speed grade (level ``rdi_1250``, 800 ps) and release 1.1,
-and rows r17 on the frame-number ECO of both grades (levels ``rdi_eco1`` and ``rdi_1250_eco1``,
-release 1.2).
+rows r17 and r18 the frame-number ECO of both grades (levels ``rdi_eco1`` and ``rdi_1250_eco1``,
+release 1.2), and rows r19 on the compact derivative (level ``rdi_compact``, release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +227,23 @@ release 1.2).
      - 0
      - 5,966, 6,135
      - r18_release_1_2.rst
+   * - r19 compact, two channels
+     - a675822
+     - global route after the tree, trial (``make LEVEL=rdi_compact trial ARRANGEMENT=two_channels``)
+     - +28.2 (placement), +15.0 (global route)
+     - 0
+     - +3.0 (FF, before repair)
+     - 84
+     - not run
+     - 5,777 placed (67% with macros)
+     - r19_compact_trials.rst
+   * - r19 compact, one channel
+     - a675822
+     - global route after the tree, trial; chosen
+     - +22.5 (placement), +23.1 (global route)
+     - 0
+     - +0.3 (FF, before repair)
+     - 9
+     - not run
+     - 5,735 placed (67% with macros)
+     - r19_compact_trials.rst
