@@ -474,13 +474,15 @@ same-pins-case:
 
 # SHIFT-MODE CROSSING HOLD
 # The worst hold slack at FF in shift mode from core_clk to fabric_clk and back on the final layout,
-# held to the released level's 47.1 and 31.2 ps, from which the SoC takes up to 31 ps between the
-# two clock pins in test mode. With the core clock pin 40 ps late, the check must fail from
-# fabric_clk to core_clk.
+# held to the released level's 47.1 and 31.2 ps (the compact level's to 31 ps), from which the SoC
+# takes up to 31 ps between the two clock pins in test mode. With the core clock pin 40 ps late,
+# the check must fail from fabric_clk to core_clk.
 SHIFT_CROSSING_CASE_DIR := $(BUILD)/shift-crossing-hold-case
 
+CROSSING_FLOORS := $(if $(filter rdi_compact,$(LEVEL)),CROSSING_FLOOR_CORE_TO_FABRIC=31.0 CROSSING_FLOOR_FABRIC_TO_CORE=31.0)
+
 shift-crossing-hold: $(ECO_DONE)
-	env $(LAYOUT_SETTINGS) CROSSING_THREADS=$(THREADS) openroad -exit -no_init -no_splash scripts/shift_crossing_hold.tcl
+	env $(LAYOUT_SETTINGS) $(CROSSING_FLOORS) CROSSING_THREADS=$(THREADS) openroad -exit -no_init -no_splash scripts/shift_crossing_hold.tcl
 
 shift-crossing-hold-case: $(ECO_DONE)
 	rm -rf $(SHIFT_CROSSING_CASE_DIR)
@@ -506,19 +508,22 @@ SIGNOFF_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1
 
 level-signoff: $(FINAL_GDS) own-checks handoff
 	signoff run $(SIGNOFF_CONFIG)
-	$(if $(ECO_LEVEL),$(MAKE) LEVEL=$(LEVEL) ir-against-release)
+	$(if $(or $(ECO_LEVEL),$(filter rdi_compact,$(LEVEL))),$(MAKE) LEVEL=$(LEVEL) ir-against-release)
 
 # IR DROP AGAINST THE RELEASE
 # An ECO level's static drop on each rail, from its whole sign-off run, must stay at or below its
 # grade's released figure, in percent of the supply as the release run (r16) gave them. A miss
 # that tb/pending lists under the check's key is reported as open. A report whose drop is above
 # its limit must fail.
+# The compact level is held to release 1.0's drop in mV, the figure that the SoC's share rests on.
 RELEASED_IR_rdi := VDD=1.8136 VSS=1.3337
 RELEASED_IR_rdi_1250 := VDD=1.0637 VSS=0.84643
+RELEASED_IR_rdi_compact := VDD=12.7 VSS=9.3
+IR_UNIT := $(if $(filter rdi_compact,$(LEVEL)),mV,%)
 IR_CASE_DIR := $(BUILD)/ir-case
 
 ir-against-release:
-	$(PYTHON) scripts/ir_against_release.py --report build/signoff/$(LEVEL)/report.json \
+	$(PYTHON) scripts/ir_against_release.py --report build/signoff/$(LEVEL)/report.json --unit '$(IR_UNIT)' \
 	  $(addprefix --limit ,$(RELEASED_IR_$(BASE_LEVEL))) --pending tb/pending --key ir-against-release-$(LEVEL)
 
 ir-against-release-case:
@@ -527,6 +532,10 @@ ir-against-release-case:
 	  $(addprefix --limit ,$(RELEASED_IR_rdi)) > $(IR_CASE_DIR)/check.log 2>&1
 	grep -q '^FAIL VDD: 1.8156 % .* released 1.8136 %' $(IR_CASE_DIR)/check.log
 	grep -q '^IR AGAINST RELEASE FAIL$$' $(IR_CASE_DIR)/check.log
+	! $(PYTHON) scripts/ir_against_release.py --report tests/cases/ir_report.json --unit mV \
+	  $(addprefix --limit ,$(RELEASED_IR_rdi_compact)) > $(IR_CASE_DIR)/check_mv.log 2>&1
+	grep -q '^FAIL VDD: 12.709 mV .* released 12.700 mV, +0.009 mV$$' $(IR_CASE_DIR)/check_mv.log
+	grep -q '^FAIL VSS: 9.336 mV .* released 9.300 mV, +0.036 mV$$' $(IR_CASE_DIR)/check_mv.log
 
 ifeq ($(LEVEL),rdi)
 signoff:
@@ -576,6 +585,8 @@ else ifeq ($(LEVEL),rdi_1250)
 LEVEL_CHECKS := released-def same-pins shift-crossing-hold
 else ifeq ($(LEVEL),rdi_1250_eco1)
 LEVEL_CHECKS := same-pins shift-crossing-hold xprop
+else ifeq ($(LEVEL),rdi_compact)
+LEVEL_CHECKS := shift-crossing-hold xprop
 else
 LEVEL_CHECKS := same-pins xprop frame-number-unit
 endif

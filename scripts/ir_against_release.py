@@ -36,8 +36,10 @@ def listed(path, key):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="report.json of a whole sign-off run")
-    parser.add_argument("--limit", action="append", required=True, metavar="NET=PERCENT",
-                        help="the released drop of a net, in percent of the supply")
+    parser.add_argument("--limit", action="append", required=True, metavar="NET=VALUE",
+                        help="the released drop of a net, in percent of the supply or in mV")
+    parser.add_argument("--unit", choices=["%", "mV"], default="%", help="unit of the limits")
+    parser.add_argument("--supply-mv", type=float, default=700.0, help="supply that the percentages count from")
     parser.add_argument("--pending", help="the list of open items")
     parser.add_argument("--key", help="this check's key in that list")
     args = parser.parse_args()
@@ -58,10 +60,17 @@ def main():
             failed = True
             continue
         percent, millivolts, where = drops[net]
-        verdict = "PASS" if percent <= limit else "FAIL"
+        if args.unit == "%":
+            verdict = "PASS" if percent <= limit else "FAIL"
+            print(f"{verdict} {net}: {percent:.4f} % ({millivolts} mV at {where}), released {limit:.4f} %, "
+                  f"{percent - limit:+.4f} %")
+        else:
+            # The report rounds mV to three digits, so the drop is taken from its percentage.
+            drop = percent * args.supply_mv / 100
+            verdict = "PASS" if drop <= limit else "FAIL"
+            print(f"{verdict} {net}: {drop:.3f} mV ({percent:.4f} % at {where}), released {limit:.3f} mV, "
+                  f"{drop - limit:+.3f} mV")
         failed |= verdict == "FAIL"
-        print(f"{verdict} {net}: {percent:.4f} % ({millivolts} mV at {where}), released {limit:.4f} %, "
-              f"{percent - limit:+.4f} %")
     if failed and args.pending and args.key and listed(args.pending, args.key):
         print(f"IR AGAINST RELEASE OPEN: {args.key} is listed in {args.pending}")
         return 0

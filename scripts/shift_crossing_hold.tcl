@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] .. flow config.tcl]
 # two pins of an instance up to 31 ps apart (Tambov-RDI integration, "Clocks, resets and modes").
 # That margin comes out of the hold slack at FF of the paths between the domains, so each level
 # must keep each direction at or above the figure of the released level rdi on its final layout:
-# 47.1 ps from core_clk to fabric_clk and 31.2 ps from fabric_clk to core_clk.
+# 47.1 ps from core_clk to fabric_clk and 31.2 ps from fabric_clk to core_clk. The compact
+# derivative, a new layout, must keep the 31 ps itself in each direction.
 set def_file [flow_setting CROSSING_DEF $results_dir/final.def]
 set spef_file [flow_setting CROSSING_SPEF $results_dir/final.spef]
 set shift_sdc [flow_setting SHIFT_SDC_FILE $flow_root/constraints/rdi_shift.sdc]
