@@ -638,9 +638,9 @@ endef
 # An ECO level has none of these stages: its final views come from the ECO on its grade's layout.
 ifndef ECO_LEVEL
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(NETLIST) flow/scan.tcl,$(FLOORPLAN),layout_checked))
-$(eval $(call layout_stage,place,flow/place.tcl,$(FLOORPLAN) flow/scan.tcl,$(PLACED),layout_checked))
-$(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACED),$(CTS)))
-$(eval $(call layout_stage,route,flow/route.tcl,$(CTS),$(ROUTED)))
+$(eval $(call layout_stage,place,flow/place.tcl,$(FLOORPLAN) flow/scan.tcl flow/spares.tcl,$(PLACED),layout_checked))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACED) flow/spares.tcl,$(CTS)))
+$(eval $(call layout_stage,route,flow/route.tcl,$(CTS) flow/spares.tcl,$(ROUTED)))
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(ROUTED),$(FINAL_DEF)))
 else
 $(FINAL_DEF): $(ECO_DONE)
@@ -649,7 +649,7 @@ endif
 ifndef ECO_LEVEL
 # The ECO repairs what extraction shows on the routed design and writes the final views again. Its
 # stamp follows the routed database, not the final views that it rewrites.
-$(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/finish.tcl flow/eco.tcl tools/flow.mk FORCE
+$(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/finish.tcl flow/eco.tcl flow/spares.tcl tools/flow.mk FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
 
 $(ECO_DONE): $(STAMPS)/eco.sha256 | $(FINAL_DEF)
@@ -685,7 +685,7 @@ $(FRAME_ODB): $(STAMPS)/frame.sha256
 	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(LAYOUT_THREADS) FRAME_ECO_INPUT=$(CURDIR)/$(BASE_BUILD)/flow/final.odb \
 	  FRAME_ECO_PATCH=$(CURDIR)/$(ECO_PATCH_TCL) $(call layout,flow/eco_frame.tcl,$(@D)/frame.log)
 
-$(STAMPS)/eco.sha256: $(FRAME_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco.tcl flow/eco1_repair.tcl tools/flow.mk FORCE
+$(STAMPS)/eco.sha256: $(FRAME_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco.tcl flow/eco1_repair.tcl flow/spares.tcl tools/flow.mk FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
 
 $(ECO_DONE): $(STAMPS)/eco.sha256

@@ -2,17 +2,19 @@
 # In functional mode two kinds of endpoint are untimed on purpose: the first stage of each reset
 # synchronizer, which its reset pin reaches under a set_max_delay bound, and the scan input of the
 # first flop in a chain, which the case analysis on scan_en leaves unused. Any other untimed
-# endpoint stops the flow.
+# endpoint stops the flow. Spare cells, where a level has them, are left out, since their clock and
+# data pins are tied low.
 proc check_constrained_endpoints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock > $report
   set stream [open $report]
   set lines [split [read $stream] "\n"]
   close $stream
   set allowed_ports {core_rst_n fabric_rst_n scan_in*}
+  set spares [expr {[llength $::spare_cluster_cells] > 0}]
   set failures {}
   foreach line $lines {
     set pin_name [string trim $line]
-    if {![string match "  *" $line] || $pin_name eq ""} {
+    if {![string match "  *" $line] || $pin_name eq "" || ($spares && [string match spare_* $pin_name])} {
       continue
     }
     set driver_ports {}

@@ -118,6 +118,16 @@ set place_density 0.60
 set place_setup_margin 0
 set port_buffers_at_pins 0         ;# 1 puts each port's buffer at its pin (flow/place.tcl)
 
+# SPARE CELLS
+# A level that carries spare cells for metal-only fixes sets both, for example to the mix below
+# every 26 um (flow/spares.tcl). Empty settings place none.
+set spare_cluster_cells {}         ;# cells of one cluster, without the threshold suffix
+set spare_cluster_pitch {}         ;# um between cluster sites, one value or x and y
+# A cluster holds what the frame-number ECO drew on most: a scan flop, two inverters, the two-input
+# gates, one AND-OR and one OR-AND term and a buffer, since its wider terms (OR3, AO221, AO32, OA22)
+# each take two of these. Both tie cells stand in each cluster, the low one tying every input.
+set spare_mix_frame_eco {TIELOx1 TIEHIx1 SDFHx1 INVx1 INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 OA21x2 BUFx2}
+
 # THREADS
 set_thread_count [flow_setting LAYOUT_THREADS 8]
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set_thread_count [flow_setting LAYOUT_THREADS 4]
 
 # READ DESIGN
@@ -178,6 +179,9 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
+if {[llength $spare_cluster_cells] || [llength $spare_cluster_pitch]} {
+  spare_cells_check
+}
 
 # REPORTS
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set_thread_count [flow_setting LAYOUT_THREADS 4]
 
 # READ DESIGN
@@ -82,6 +83,9 @@ dict for {name net} $touched {
 puts "ECO: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
 check_placement -verbose
+if {[llength $spare_cluster_cells] || [llength $spare_cluster_pitch]} {
+  spare_cells_check
+}
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports_dir/6_eco_drc.rpt -verbose 1

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 # READ DESIGN
@@ -24,6 +25,11 @@ global_placement -timing_driven -density $place_density
 scan_stitch_chains
 scan_enable_tree
 global_connect
+
+# SPARE CELLS
+if {[llength $spare_cluster_cells] || [llength $spare_cluster_pitch]} {
+  spare_cells_insert
+}
 
 # PORT BUFFERS
 # Every switching port meets a buffer, so that the block's pins see one known load and drive. The
@@ -90,6 +96,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
+if {[llength $spare_cluster_cells] || [llength $spare_cluster_pitch]} {
+  spare_cells_check
+}
 
 # FLOW CHECKS
 check_macros

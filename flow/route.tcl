@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set_thread_count [flow_setting LAYOUT_THREADS 4]
 
 # READ DESIGN
@@ -38,6 +39,9 @@ repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/4_congestion_repair.rpt
 check_placement -verbose
+if {[llength $spare_cluster_cells] || [llength $spare_cluster_pitch]} {
+  spare_cells_check
+}
 
 # ANTENNAS
 # The ASAP7 technology file carries no antenna rules, so the check is expected to find nothing.
