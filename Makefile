@@ -215,6 +215,8 @@ xprop-case:
 	grep -q 'ctrl_rdata .* while ctrl_ack is high' $(XPROP_CASE_DIR)/sim.log
 	grep -q '^XPROP FAIL' $(XPROP_CASE_DIR)/sim.log
 
+include tests/spares/spares.mk
+
 # IDLE AND CLOCK GATING
 # The extra bench of signoff/rdi.toml (tests/idle), with the runs that its [[extra_bench]] entry
 # lists: no lane, window or detection clock rises and the chirp store takes no read while the core

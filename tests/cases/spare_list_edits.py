@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+# Writes a copy of a spare list with one defect, for the spare checks to fail on.
+#
+# drop-cluster leaves out the cluster that alone serves the most logic cells within the distance
+# limit, so the spread check must find cells too far from every cluster:
+#   make spares-case
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from check_spares import (SpareError, cluster_centres, logic_cells, read_def,  # noqa: E402
+                          read_lefs, read_list)
+
+
+def drop_cluster(args, lines):
+    macros = read_lefs(args.lefs.split())
+    spares = read_list(args.list)
+    centres = cluster_centres(spares, macros)
+    cells = logic_cells(read_def(args.def_path, nets=False), macros)
+    alone = {cluster: 0 for cluster in centres}
+    for x, y in cells.values():
+        near = [cluster for cluster, (cx, cy) in centres.items()
+                if math.hypot(x - cx, y - cy) <= args.max_distance]
+        if len(near) == 1:
+            alone[near[0]] += 1
+    cluster = max(alone, key=lambda key: (alone[key], -key))
+    if alone[cluster] == 0:
+        sys.exit(f"every logic cell has two clusters within {args.max_distance:g} um, so none can be dropped")
+    print(f"dropped cluster {cluster}, which alone serves {alone[cluster]} logic cells")
+    return [line for line in lines if not line.endswith(f",{cluster}")]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--edit", choices=["drop-cluster"], required=True)
+    parser.add_argument("--def", dest="def_path", help="DEF of the listed spares (drop-cluster)")
+    parser.add_argument("--lefs", help="cell and macro LEF files, space separated (drop-cluster)")
+    parser.add_argument("--max-distance", type=float, help="um, as the spread check takes it (drop-cluster)")
+    parser.add_argument("list")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    lines = Path(args.list).read_text().splitlines()
+    try:
+        edited = drop_cluster(args, lines)
+    except SpareError as error:
+        sys.exit(str(error))
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text("\n".join(edited) + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,38 @@
+# SPARE CELLS
+# A level whose settings place spare cells (flow/spares.tcl) lists them from its final DEF, commits
+# the list beside its hand-off views, and checks it against the layout: each spare in place with
+# its cell, inputs tied within its cluster, outputs open, none on a clock net or scan chain, every
+# logic cell near a cluster, and the spares' share of the cells.
+.PHONY: spare-list spare-list-committed spares-check spares-case
+
+SPARE_DIR := $(BUILD)/spares
+SPARE_LIST := $(SPARE_DIR)/spare_cells.csv
+SPARE_DEF ?= $(FINAL_DEF)
+# Every logic cell within 20 um of the centre of a cluster, and spares 0.5 to 2 % of the cells.
+SPARE_MAX_DISTANCE := 20
+SPARE_SHARE := 0.5 2.0
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --def $(SPARE_DEF) --lefs '$(strip $(UNIT_LEFS))' \
+  --max-distance $(SPARE_MAX_DISTANCE) --share $(SPARE_SHARE)
+
+spare-list: $(ECO_DONE)
+	$(PYTHON) scripts/spare_list.py --def $(FINAL_DEF) --out $(SPARE_LIST)
+
+spare-list-committed: spare-list
+	mkdir -p $(dir $(SPARE_LIST_COMMITTED))
+	cp $(SPARE_LIST) $(SPARE_LIST_COMMITTED)
+
+spares-check: $(ECO_DONE)
+	$(SPARE_CHECK) --list $(SPARE_LIST_COMMITTED)
+
+# Without the cluster that alone serves the most logic cells, the spread check must fail.
+SPARE_CASE_DIR := $(BUILD)/spares-case
+
+spares-case: $(ECO_DONE)
+	rm -rf $(SPARE_CASE_DIR)
+	mkdir -p $(SPARE_CASE_DIR)
+	$(PYTHON) tests/cases/spare_list_edits.py --edit drop-cluster --def $(SPARE_DEF) --lefs '$(strip $(UNIT_LEFS))' \
+	  --max-distance $(SPARE_MAX_DISTANCE) $(SPARE_LIST_COMMITTED) $(SPARE_CASE_DIR)/spare_cells.csv
+	! $(SPARE_CHECK) --list $(SPARE_CASE_DIR)/spare_cells.csv > $(SPARE_CASE_DIR)/check.log 2>&1
+	grep -q '^FAIL distance: worst [0-9.]* um at .*, limit $(SPARE_MAX_DISTANCE) um, [1-9][0-9]* of [0-9]* logic cells beyond it$$' \
+	  $(SPARE_CASE_DIR)/check.log
+	grep -q '^SPARES FAIL$$' $(SPARE_CASE_DIR)/check.log
