@@ -157,15 +157,18 @@ FINAL_NETLIST := $(BUILD)/flow/final.v
 SCAN_DIR := $(BUILD)/scan
 SCAN_TRACE = $(PYTHON) tests/scan/scan_chains.py --cell-libs '$(strip $(CELL_LIBS))' \
   --macro-libs '$(MACRO_LIBS)' --bench tests/scan/scan_shift_tb.sv
+# A level with spare cells commits their list, and the trace leaves its flops out of the chains.
+SPARE_LIST_COMMITTED := $(HANDOFF_COMMITTED)/spare_cells.csv
+SCAN_SPARES = $(if $(wildcard $(SPARE_LIST_COMMITTED)),--spares $(SPARE_LIST_COMMITTED))
 
 $(FINAL_NETLIST): $(ECO_DONE)
 
-$(STAMPS)/scan-sim.sha256: $(FINAL_NETLIST) tests/scan/scan_chains.py tests/scan/scan_shift_tb.sv tools/flow.mk FORCE
+$(STAMPS)/scan-sim.sha256: $(FINAL_NETLIST) tests/scan/scan_chains.py tests/scan/scan_shift_tb.sv tools/flow.mk $(wildcard $(SPARE_LIST_COMMITTED)) FORCE
 	$(call stamp,$(SIMULATION_VERSION) $(SIMULATION_SEED) $(CELL_LIBS) $(MACRO_LIBS))
 
 $(STAMPS)/scan-sim.pass: $(STAMPS)/scan-sim.sha256
 	rm -rf $(SCAN_DIR)
-	$(SCAN_TRACE) --netlist $(FINAL_NETLIST) --out $(SCAN_DIR)
+	$(SCAN_TRACE) $(SCAN_SPARES) --netlist $(FINAL_NETLIST) --out $(SCAN_DIR)
 	$(call simulate,scan_shift_tb,$(SCAN_DIR),$(SCAN_DIR)/files.f) || { tail -20 $(SCAN_DIR)/sim.log; false; }
 	grep -qx 'SCAN PASS' $(SCAN_DIR)/sim.log
 	touch $@
@@ -195,13 +198,13 @@ XPROP_CASE_DIR := $(BUILD)/xprop-case
 scan-case-swap: $(PLACED_NETLIST)
 	rm -rf $(SCAN_CASE_DIR)/swap
 	$(PYTHON) tests/cases/scan_netlist_edits.py --edit swap-si $< $(SCAN_CASE_DIR)/swap/final.v
-	! $(SCAN_TRACE) --netlist $(SCAN_CASE_DIR)/swap/final.v --out $(SCAN_CASE_DIR)/swap > $(SCAN_CASE_DIR)/swap/trace.log 2>&1
+	! $(SCAN_TRACE) $(SCAN_SPARES) --netlist $(SCAN_CASE_DIR)/swap/final.v --out $(SCAN_CASE_DIR)/swap > $(SCAN_CASE_DIR)/swap/trace.log 2>&1
 	grep -q '^SCAN FAIL: .* on no chain' $(SCAN_CASE_DIR)/swap/trace.log
 
 scan-case-se: $(PLACED_NETLIST)
 	rm -rf $(SCAN_CASE_DIR)/se
 	$(PYTHON) tests/cases/scan_netlist_edits.py --edit tie-se $< $(SCAN_CASE_DIR)/se/final.v
-	$(SCAN_TRACE) --netlist $(SCAN_CASE_DIR)/se/final.v --out $(SCAN_CASE_DIR)/se
+	$(SCAN_TRACE) $(SCAN_SPARES) --netlist $(SCAN_CASE_DIR)/se/final.v --out $(SCAN_CASE_DIR)/se
 	! $(call simulate,scan_shift_tb,$(SCAN_CASE_DIR)/se,$(SCAN_CASE_DIR)/se/files.f)
 	grep -q '^SCAN FAIL' $(SCAN_CASE_DIR)/se/sim.log
 

@@ -7,6 +7,10 @@
 # tie-se ties the scan enable of one flop low, which the trace does not look at, so the shift
 # simulation must see the chain's data change:
 #   make scan-case-se
+# unchain takes one flop off its chain, which then runs from its predecessor straight to its
+# successor, and ties its scan input low, so the trace must find it on no chain even where the
+# spare flops are left out:
+#   make scan-case-spare
 
 import argparse
 import re
@@ -43,6 +47,22 @@ def swap_scan_inputs(text):
     sys.exit("no flop drives the scan input of another flop directly")
 
 
+def unchain(text):
+    by_scan_input = {}
+    for match, pins in flops(text):
+        by_scan_input.setdefault(pins.get("SI"), match)
+    for flop, pins in flops(text):
+        successor = by_scan_input.get(pins.get("QN"))
+        if successor is None or successor.start() == flop.start() or "SI" not in pins:
+            continue
+        edits = sorted([(flop, set_pin(flop, "SI", "1'b0")),
+                        (successor, set_pin(successor, "SI", pins["SI"]))],
+                       key=lambda edit: edit[0].start())
+        print(f"took {flop.group(2)} off its chain, which now runs to {successor.group(2)}")
+        return apply(text, edits)
+    sys.exit("no flop drives the scan input of another flop directly")
+
+
 def tie_scan_enable(text):
     for match, pins in flops(text):
         if "SE" in pins:
@@ -63,13 +83,14 @@ def apply(text, edits):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--edit", choices=["swap-si", "tie-se"], required=True)
+    parser.add_argument("--edit", choices=["swap-si", "tie-se", "unchain"], required=True)
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
-    edited = swap_scan_inputs(text) if args.edit == "swap-si" else tie_scan_enable(text)
+    edits = {"swap-si": swap_scan_inputs, "tie-se": tie_scan_enable, "unchain": unchain}
+    edited = edits[args.edit](text)
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text(edited)
 

@@ -1,18 +1,24 @@
 #!/usr/bin/env python3
-# Writes a copy of a spare list with one defect, for the spare checks to fail on.
+# Writes a copy of a spare list with one defect, for the spare and scan checks to fail on.
 #
 # drop-cluster leaves out the cluster that alone serves the most logic cells within the distance
 # limit, so the spread check must find cells too far from every cluster:
 #   make spares-case
+# add-flop lists a functional flip-flop of the netlist as a spare, so the scan check must find it
+# not tied off:
+#   make scan-case-spare
 
 import argparse
 import math
+import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from check_spares import (SpareError, cluster_centres, logic_cells, read_def,  # noqa: E402
+from check_spares import (SPARE, SpareError, cluster_centres, logic_cells, read_def,  # noqa: E402
                           read_lefs, read_list)
+
+FLOP = re.compile(r"^\s*(SDFH\w+)\s+\\?(\S+)\s*\(", re.M)
 
 
 def drop_cluster(args, lines):
@@ -33,19 +39,28 @@ def drop_cluster(args, lines):
     return [line for line in lines if not line.endswith(f",{cluster}")]
 
 
+def add_flop(args, lines):
+    for cell, name in FLOP.findall(Path(args.netlist).read_text()):
+        if not SPARE.match(name):
+            print(f"listed {name} ({cell}) as a spare")
+            return lines + [f"{name},{cell},0.000,0.000,0"]
+    sys.exit(f"{args.netlist}: no functional flip-flop")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--edit", choices=["drop-cluster"], required=True)
+    parser.add_argument("--edit", choices=["drop-cluster", "add-flop"], required=True)
     parser.add_argument("--def", dest="def_path", help="DEF of the listed spares (drop-cluster)")
     parser.add_argument("--lefs", help="cell and macro LEF files, space separated (drop-cluster)")
     parser.add_argument("--max-distance", type=float, help="um, as the spread check takes it (drop-cluster)")
+    parser.add_argument("--netlist", help="netlist with the listed spares (add-flop)")
     parser.add_argument("list")
     parser.add_argument("output")
     args = parser.parse_args()
 
     lines = Path(args.list).read_text().splitlines()
     try:
-        edited = drop_cluster(args, lines)
+        edited = drop_cluster(args, lines) if args.edit == "drop-cluster" else add_flop(args, lines)
     except SpareError as error:
         sys.exit(str(error))
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)

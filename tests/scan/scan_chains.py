@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
 import gzip
 import os
 import re
@@ -272,6 +273,31 @@ class Design:
             net = self.net(driver, passing[0]) if passing else None
         return None
 
+    # A spare flop must hold every input on a constant and drive nothing, so that no chain runs
+    # through it.
+    def tied_off(self, instance):
+        cell = self.cells[self.instances[instance][0]]
+        inputs, outputs = pin_roles(cell)
+        for pin in inputs:
+            net = self.net(instance, pin)
+            if net in ("1'b0", "1'b1"):
+                continue
+            if net is None:
+                raise CheckError(f"spare {instance} is not tied off: {pin} is open")
+            if net in self.ports:
+                raise CheckError(f"spare {instance} is not tied off: {pin} on port {net}")
+            driver = self.driver.get(net)
+            if driver is None:
+                raise CheckError(f"spare {instance} is not tied off: {pin} on {net}, which nothing drives")
+            driver_cell = self.cells[self.instances[driver[0]][0]]
+            if driver_cell["pins"][driver[1]].get("function") not in ("0", "1"):
+                raise CheckError(f"spare {instance} is not tied off: {pin} on {net}, driven by {driver[0]}")
+        for pin in outputs:
+            net = self.net(instance, pin)
+            if net is not None and (self.loads.get(net) or net in self.ports):
+                load = self.loads[net][0] if self.loads.get(net) else ("port", net)
+                raise CheckError(f"spare {instance} drives {load[0]}/{load[1]} from {pin}")
+
     def trace(self, index):
         start = f"{CHAIN_PORT_IN}[{index}]"
         end = f"{CHAIN_PORT_OUT}[{index}]"
@@ -312,6 +338,19 @@ class Design:
                 raise CheckError(f"chain {index}: {where} reaches {port_outputs[0][0]}, not {end}")
             raise CheckError(f"chain {index}: broken after {where} ({len(flops)} flops), "
                              f"reaches no scan input and no {end}")
+
+
+# SPARES
+def read_spares(path):
+    """Name and cell of each listed spare, from the committed list."""
+    if not Path(path).is_file():
+        raise CheckError(f"missing spare list {path}")
+    lines = [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
+    spares = {row["name"]: row["cell"] for row in csv.DictReader(lines)
+              if row.get("name") and row.get("cell")}
+    if not spares:
+        raise CheckError(f"{path}: no spares listed")
+    return spares
 
 
 # MODELS
@@ -375,6 +414,7 @@ def main():
     parser.add_argument("--macro-libs", default="", help="macro Liberty files, space separated")
     parser.add_argument("--bench", required=True, help="the shift testbench")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", help="the committed spare list, whose flops stand outside the chains")
     args = parser.parse_args()
 
     folder = Path(args.out)
@@ -393,6 +433,21 @@ def main():
         used = {cell for cell, _ in instances.values()} - design.physical
         macros = {name for name in used if cells[name]["macro"]}
 
+        # Spare flops
+        # The list gives names as the layout does, without the netlist's escapes.
+        spare_flops = set()
+        plain = {name.removeprefix("\\"): name for name in instances}
+        for name, cell in (read_spares(args.spares) if args.spares else {}).items():
+            if name not in plain:
+                raise CheckError(f"listed spare {name} is not in the netlist")
+            instance = plain[name]
+            if instances[instance][0] != cell:
+                raise CheckError(f"listed spare {name} is {instances[instance][0]} in the netlist, "
+                                 f"{cell} in the list")
+            if cell in cells and cells[cell]["sequential"]:
+                design.tied_off(instance)
+                spare_flops.add(instance)
+
         # Chains
         chains = []
         placed = {}
@@ -402,6 +457,8 @@ def main():
             if len(clocks) != 1 or clocks[0] == "unknown":
                 raise CheckError(f"chain {index}: flops clocked from {', '.join(clocks)}")
             for flop in flops:
+                if flop in spare_flops:
+                    raise CheckError(f"spare {flop} is on chain {index}")
                 if flop in placed:
                     raise CheckError(f"{flop} is on chains {placed[flop]} and {index}")
                 placed[flop] = index
@@ -411,7 +468,7 @@ def main():
         # Every register on a chain
         registers = sorted(name for name, (cell, _) in instances.items()
                            if cell in cells and cells[cell]["sequential"])
-        orphans = [name for name in registers if name not in placed]
+        orphans = [name for name in registers if name not in placed and name not in spare_flops]
         if orphans:
             raise CheckError(f"{len(orphans)} flops are on no chain, such as "
                              + ", ".join(f"{name} ({instances[name][0]})" for name in orphans[:5]))
@@ -427,7 +484,8 @@ def main():
         polarity = "inverted" if chain["inverted"] else "true"
         table.append(f"{chain['index']:>5}  {chain['clock']:<10}  {chain['length']:>6}  {polarity:<9}  "
                      f"{chain['first']} / {chain['last']}")
-    table.append(f"{len(registers)} flops, all on chains")
+    table.append(f"{len(registers) - len(spare_flops)} flops, all on chains"
+                 + (f", and {len(spare_flops)} spare flops tied off" if spare_flops else ""))
     (folder / "chains.txt").write_text("\n".join(table) + "\n")
     print("\n".join(table))
 

@@ -2,8 +2,9 @@
 # A level whose settings place spare cells (flow/spares.tcl) lists them from its final DEF, commits
 # the list beside its hand-off views, and checks it against the layout: each spare in place with
 # its cell, inputs tied within its cluster, outputs open, none on a clock net or scan chain, every
-# logic cell near a cluster, and the spares' share of the cells.
-.PHONY: spare-list spare-list-committed spares-check spares-case
+# logic cell near a cluster, and the spares' share of the cells. The scan trace leaves out the
+# listed flops (SPARE_LIST_COMMITTED in the Makefile).
+.PHONY: spare-list spare-list-committed spares-check spares-case scan-case-spare
 
 SPARE_DIR := $(BUILD)/spares
 SPARE_LIST := $(SPARE_DIR)/spare_cells.csv
@@ -36,3 +37,17 @@ spares-case: $(ECO_DONE)
 	grep -q '^FAIL distance: worst [0-9.]* um at .*, limit $(SPARE_MAX_DISTANCE) um, [1-9][0-9]* of [0-9]* logic cells beyond it$$' \
 	  $(SPARE_CASE_DIR)/check.log
 	grep -q '^SPARES FAIL$$' $(SPARE_CASE_DIR)/check.log
+
+# With the spare list given, the scan trace must still find a functional flop taken off its chain,
+# and must refuse a list that names a functional flop as a spare.
+scan-case-spare: $(PLACED_NETLIST)
+	rm -rf $(SCAN_CASE_DIR)/spare
+	$(PYTHON) tests/cases/scan_netlist_edits.py --edit unchain $< $(SCAN_CASE_DIR)/spare/unchain/final.v
+	! $(SCAN_TRACE) --spares $(SPARE_LIST_COMMITTED) --netlist $(SCAN_CASE_DIR)/spare/unchain/final.v \
+	  --out $(SCAN_CASE_DIR)/spare/unchain > $(SCAN_CASE_DIR)/spare/unchain/trace.log 2>&1
+	grep -q '^SCAN FAIL: 1 flops are on no chain, such as ' $(SCAN_CASE_DIR)/spare/unchain/trace.log
+	$(PYTHON) tests/cases/spare_list_edits.py --edit add-flop --netlist $< $(SPARE_LIST_COMMITTED) \
+	  $(SCAN_CASE_DIR)/spare/functional/spare_cells.csv
+	! $(SCAN_TRACE) --spares $(SCAN_CASE_DIR)/spare/functional/spare_cells.csv --netlist $< \
+	  --out $(SCAN_CASE_DIR)/spare/functional > $(SCAN_CASE_DIR)/spare/functional/trace.log 2>&1
+	grep -q '^SCAN FAIL: spare .* is not tied off: ' $(SCAN_CASE_DIR)/spare/functional/trace.log
