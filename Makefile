@@ -170,15 +170,18 @@ FINAL_NETLIST := $(BUILD)/flow/final.v
 SCAN_DIR := $(BUILD)/scan
 SCAN_TRACE = $(PYTHON) tests/scan/scan_chains.py --cell-libs '$(strip $(CELL_LIBS))' \
   --macro-libs '$(MACRO_LIBS)' --bench tests/scan/scan_shift_tb.sv
+# A level with spare cells commits their list, and the trace leaves its flops out of the chains.
+SPARE_LIST_COMMITTED := $(HANDOFF_COMMITTED)/spare_cells.csv
+SCAN_SPARES = $(if $(wildcard $(SPARE_LIST_COMMITTED)),--spares $(SPARE_LIST_COMMITTED))
 
 $(FINAL_NETLIST): $(ECO_DONE)
 
-$(STAMPS)/scan-sim.sha256: $(FINAL_NETLIST) tests/scan/scan_chains.py tests/scan/scan_shift_tb.sv tools/flow.mk FORCE
+$(STAMPS)/scan-sim.sha256: $(FINAL_NETLIST) tests/scan/scan_chains.py tests/scan/scan_shift_tb.sv tools/flow.mk $(wildcard $(SPARE_LIST_COMMITTED)) FORCE
 	$(call stamp,$(SIMULATION_VERSION) $(SIMULATION_SEED) $(CELL_LIBS) $(MACRO_LIBS))
 
 $(STAMPS)/scan-sim.pass: $(STAMPS)/scan-sim.sha256
 	rm -rf $(SCAN_DIR)
-	$(SCAN_TRACE) --netlist $(FINAL_NETLIST) --out $(SCAN_DIR)
+	$(SCAN_TRACE) $(SCAN_SPARES) --netlist $(FINAL_NETLIST) --out $(SCAN_DIR)
 	$(call simulate,scan_shift_tb,$(SCAN_DIR),$(SCAN_DIR)/files.f) || { tail -20 $(SCAN_DIR)/sim.log; false; }
 	grep -qx 'SCAN PASS' $(SCAN_DIR)/sim.log
 	touch $@
@@ -208,13 +211,13 @@ XPROP_CASE_DIR := $(BUILD)/xprop-case
 scan-case-swap: $(PLACED_NETLIST)
 	rm -rf $(SCAN_CASE_DIR)/swap
 	$(PYTHON) tests/cases/scan_netlist_edits.py --edit swap-si $< $(SCAN_CASE_DIR)/swap/final.v
-	! $(SCAN_TRACE) --netlist $(SCAN_CASE_DIR)/swap/final.v --out $(SCAN_CASE_DIR)/swap > $(SCAN_CASE_DIR)/swap/trace.log 2>&1
+	! $(SCAN_TRACE) $(SCAN_SPARES) --netlist $(SCAN_CASE_DIR)/swap/final.v --out $(SCAN_CASE_DIR)/swap > $(SCAN_CASE_DIR)/swap/trace.log 2>&1
 	grep -q '^SCAN FAIL: .* on no chain' $(SCAN_CASE_DIR)/swap/trace.log
 
 scan-case-se: $(PLACED_NETLIST)
 	rm -rf $(SCAN_CASE_DIR)/se
 	$(PYTHON) tests/cases/scan_netlist_edits.py --edit tie-se $< $(SCAN_CASE_DIR)/se/final.v
-	$(SCAN_TRACE) --netlist $(SCAN_CASE_DIR)/se/final.v --out $(SCAN_CASE_DIR)/se
+	$(SCAN_TRACE) $(SCAN_SPARES) --netlist $(SCAN_CASE_DIR)/se/final.v --out $(SCAN_CASE_DIR)/se
 	! $(call simulate,scan_shift_tb,$(SCAN_CASE_DIR)/se,$(SCAN_CASE_DIR)/se/files.f)
 	grep -q '^SCAN FAIL' $(SCAN_CASE_DIR)/se/sim.log
 
@@ -227,6 +230,8 @@ xprop-case:
 	! $(call simulate,xprop_tb,$(XPROP_CASE_DIR),$(XPROP_CASE_DIR)/files.f)
 	grep -q 'ctrl_rdata .* while ctrl_ack is high' $(XPROP_CASE_DIR)/sim.log
 	grep -q '^XPROP FAIL' $(XPROP_CASE_DIR)/sim.log
+
+include tests/spares/spares.mk
 
 # IDLE AND CLOCK GATING
 # The extra bench of signoff/rdi.toml (tests/idle), with the runs that its [[extra_bench]] entry
@@ -699,9 +704,9 @@ endef
 # An ECO level has none of these stages: its final views come from the ECO on its grade's layout.
 ifndef ECO_LEVEL
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(NETLIST) flow/scan.tcl,$(FLOORPLAN),layout_checked))
-$(eval $(call layout_stage,place,flow/place.tcl,$(FLOORPLAN) flow/scan.tcl,$(PLACED),layout_checked))
-$(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACED),$(CTS)))
-$(eval $(call layout_stage,route,flow/route.tcl,$(CTS),$(ROUTED)))
+$(eval $(call layout_stage,place,flow/place.tcl,$(FLOORPLAN) flow/scan.tcl flow/spares.tcl,$(PLACED),layout_checked))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACED) flow/spares.tcl,$(CTS)))
+$(eval $(call layout_stage,route,flow/route.tcl,$(CTS) flow/spares.tcl,$(ROUTED)))
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(ROUTED),$(FINAL_DEF)))
 else
 $(FINAL_DEF): $(ECO_DONE)
@@ -710,7 +715,7 @@ endif
 ifndef ECO_LEVEL
 # The ECO repairs what extraction shows on the routed design and writes the final views again. Its
 # stamp follows the routed database, not the final views that it rewrites.
-$(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/finish.tcl flow/eco.tcl tools/flow.mk FORCE
+$(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/finish.tcl flow/eco.tcl flow/spares.tcl tools/flow.mk FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
 
 $(ECO_DONE): $(STAMPS)/eco.sha256 | $(FINAL_DEF)
@@ -746,7 +751,7 @@ $(FRAME_ODB): $(STAMPS)/frame.sha256
 	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(LAYOUT_THREADS) FRAME_ECO_INPUT=$(CURDIR)/$(BASE_BUILD)/flow/final.odb \
 	  FRAME_ECO_PATCH=$(CURDIR)/$(ECO_PATCH_TCL) $(call layout,flow/eco_frame.tcl,$(@D)/frame.log)
 
-$(STAMPS)/eco.sha256: $(FRAME_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco.tcl flow/eco1_repair.tcl tools/flow.mk FORCE
+$(STAMPS)/eco.sha256: $(FRAME_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco.tcl flow/eco1_repair.tcl flow/spares.tcl tools/flow.mk FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
 
 $(ECO_DONE): $(STAMPS)/eco.sha256
