@@ -333,7 +333,8 @@ unit-map-case:
 SCAN_ENABLE_CASE_DIR := $(BUILD)/scan-enable-case
 
 scan-enable-report: $(ECO_DONE)
-	env $(LAYOUT_SETTINGS) openroad -exit -no_init -no_splash scripts/scan_enable_report.tcl
+	env $(LAYOUT_SETTINGS) $(if $(wildcard $(SPARE_LIST_COMMITTED)),SPARE_LIST=$(CURDIR)/$(SPARE_LIST_COMMITTED)) \
+	  openroad -exit -no_init -no_splash scripts/scan_enable_report.tcl
 
 scan-enable-case: $(ECO_DONE)
 	rm -rf $(SCAN_ENABLE_CASE_DIR)
@@ -591,7 +592,7 @@ LEVEL_CHECKS := released-def same-pins shift-crossing-hold
 else ifeq ($(LEVEL),rdi_1250_eco1)
 LEVEL_CHECKS := same-pins shift-crossing-hold xprop
 else ifeq ($(LEVEL),rdi_compact)
-LEVEL_CHECKS := shift-crossing-hold xprop
+LEVEL_CHECKS := shift-crossing-hold xprop spares-check
 else
 LEVEL_CHECKS := same-pins xprop frame-number-unit
 endif
@@ -599,7 +600,7 @@ endif
 own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(LEVEL_CHECKS)
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
 	$(if $(OUTLINE_NETLIST),$(MAKE) LEVEL=rdi synth)
-	env $(LAYOUT_SETTINGS) CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CURDIR)/$(FINAL_DEF) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
+	env $(LAYOUT_SETTINGS) CHECK_LEVEL=$(LEVEL) $(if $(wildcard $(SPARE_LIST_COMMITTED)),SPARE_LIST=$(CURDIR)/$(SPARE_LIST_COMMITTED)) CHECK_DEF=$(CURDIR)/$(FINAL_DEF) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
 	  openroad -exit scripts/check_floorplan.tcl
 	env $(LAYOUT_SETTINGS) CLOCK_MODES='func $(CURDIR)/$(FUNC_SDC) shift $(CURDIR)/$(SHIFT_SDC)' \
 	  openroad -exit -no_init scripts/clock_report.tcl
@@ -632,7 +633,7 @@ check: $(if $(PATCHED_SOURCES),eco-sources)
 
 floorplan-check: $(PLACED)
 	$(if $(OUTLINE_NETLIST),$(MAKE) LEVEL=rdi synth)
-	env $(LAYOUT_SETTINGS) CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CURDIR)/$(PLACED) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
+	env $(LAYOUT_SETTINGS) CHECK_LEVEL=$(LEVEL) $(if $(wildcard $(SPARE_LIST_COMMITTED)),SPARE_LIST=$(CURDIR)/$(SPARE_LIST_COMMITTED)) CHECK_DEF=$(CURDIR)/$(PLACED) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
 	  openroad -exit scripts/check_floorplan.tcl
 
 # The compact level's floorplan check must fail on a placed DEF with the die too large, two pins

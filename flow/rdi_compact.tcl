@@ -49,3 +49,9 @@ set shift_crossing_hold {core_clk fabric_clk 31.0 fabric_clk core_clk 31.0}
 
 # LANES
 set lane_region_gap $macro_halo
+
+# SPARE CELLS
+# About 1% of the cells: on this core a cluster every 20 um gives about 30 clusters of twelve cells,
+# and no logic cell lies farther than about 15 um from one.
+set spare_cluster_cells $spare_mix_frame_eco
+set spare_cluster_pitch 20

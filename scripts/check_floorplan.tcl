@@ -662,8 +662,37 @@ for {set index 0} {$index <= 7} {incr index} {
   puts "INFO  chain $index: $length flops of $domain"
 }
 
+# Spare flops of a committed list are on no chain by design. Each is left out once its clock,
+# data, scan input and scan enable are found on tie cells.
+set spares {}
+set spare_list [flow_setting SPARE_LIST ""]
+if {$spare_list ne ""} {
+  set stream [open $spare_list]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^([^#,][^,]*),(SDF[^,]*),} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend chain_failures "spare flop $name of the list is not in the layout"
+        continue
+      }
+      foreach pin {CLK D SI SE} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver [expr {$net eq "NULL" ? {} : [net_driver $net]}]
+        if {[lindex $driver 0] ne "pin" || ![string match TIE* [[[[lindex $driver 1] getInst] getMaster] getName]]} {
+          lappend chain_failures "spare flop $name has $pin off a tie cell"
+        }
+      }
+      dict set spares [$inst getId] $name
+    }
+  }
+  close $stream
+}
+
 set unchained 0
 dict for {id domain} $flops {
+  if {[dict exists $spares $id]} {
+    continue
+  }
   if {![dict exists $chain_of $id]} {
     incr unchained
   }
@@ -672,18 +701,18 @@ dict for {id domain} $flops {
   }
 }
 result [expr {[llength $chain_failures] == 0 && $unchained == 0}] scan.chains \
-  "[dict size $chain_of] flops on chains, $unchained on none[expr {[llength $chain_failures] ? ", [lindex $chain_failures 0]" : ""}]"
+  "[dict size $chain_of] flops on chains, [dict size $spares] tied-off spares, $unchained on none[expr {[llength $chain_failures] ? ", [lindex $chain_failures 0]" : ""}]"
 result [expr {[llength $sync_ends] == 0}] scan.chain_ends \
   [expr {[llength $sync_ends] ? [join $sync_ends "; "] : "no chain ends on a synchronizer's first stage"}]
 
 set stray_enables 0
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SE]
-  if {$enable ne "NULL" && [source_port $enable] ne "scan_en"} {
+  if {$enable ne "NULL" && ![dict exists $spares [$inst getId]] && [source_port $enable] ne "scan_en"} {
     incr stray_enables
   }
 }
-result [expr {$stray_enables == 0}] scan.enable "$stray_enables scan or gate enables not driven from scan_en"
+result [expr {$stray_enables == 0}] scan.enable "$stray_enables scan or gate enables not driven from scan_en, [dict size $spares] spares tied low"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 ? 1 : 0}]

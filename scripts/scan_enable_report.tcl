@@ -52,7 +52,27 @@ read_spef $spef_file
 
 # ENDPOINTS
 # The enable reaches the SE pin of every scan flop and the test enable of every clock gate.
-set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+# Spare flops of a committed list have their enable tied low and are left out.
+set spare_names {}
+set spare_list [flow_setting SPARE_LIST ""]
+if {$spare_list ne ""} {
+  set stream [open $spare_list]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^([^#,][^,]*),SDF} $line -> name]} {
+      dict set spare_names $name 1
+    }
+  }
+  close $stream
+}
+set flop_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"] {
+  if {![dict exists $spare_names [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend flop_pins $pin
+  }
+}
+if {[dict size $spare_names]} {
+  puts "ENABLE $corner: [dict size $spare_names] spare flops of [file tail $spare_list] left out"
+}
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
 puts "ENABLE $corner: [llength $flop_pins] scan flop SE pins, [llength $gate_pins] clock gate SE pins"
 if {[llength $flop_pins] == 0 || [llength $gate_pins] == 0} {
