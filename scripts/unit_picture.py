@@ -28,6 +28,10 @@ GROUPS = [
     ("bus stage 2", 0xff00ff, ["bus stage 2"]),
     ("unattributed", 0xa0a0a0, [unit_map.UNATTRIBUTED]),
 ]
+# Spare cells for metal-only fixes, which the unit map leaves unattributed, are drawn apart.
+SPARES = "spare cells"
+SPARE_NAME = re.compile(r"spare_\d+_\d+$")
+SPARE_COLOUR = 0x00e000
 STRAP_COLOURS = {"VDD": 0xc00000, "VSS": 0x0000c0}
 STRAP_LINE = 0.3                    # um, drawn width of an M9 strap
 
@@ -199,7 +203,8 @@ def placed_cells(layout, records, sizes):
         if master not in sizes:
             raise PictureError(f"no LEF size for {master}")
         width, height = sizes[master]
-        cells.append({"name": name, "unit": record["unit"], "master": master,
+        unit = SPARES if SPARE_NAME.match(name) else record["unit"]
+        cells.append({"name": name, "unit": unit, "master": master,
                       "macro_of": record.get("macro_of"),
                       "box": (x / dbu, y / dbu, x / dbu + width, y / dbu + height)})
     extra = set(layout["components"]) - set(records)
@@ -332,9 +337,12 @@ def draw(layout, cells, path, width_px, overflow=None):
     box(core_layer, *core)
 
     # Cells by unit
-    group_of = {unit: index for index, (_, _, units) in enumerate(GROUPS) for unit in units}
-    group_layers = [layer(colour, colour) for _, colour, _ in GROUPS]
-    counts = [0] * len(GROUPS)
+    groups = list(GROUPS)
+    if any(cell["unit"] == SPARES for cell in cells):
+        groups.append((SPARES, SPARE_COLOUR, [SPARES]))
+    group_of = {unit: index for index, (_, _, units) in enumerate(groups) for unit in units}
+    group_layers = [layer(colour, colour) for _, colour, _ in groups]
+    counts = [0] * len(groups)
     for cell in cells:
         if cell["unit"] == unit_map.MACROS:
             continue
@@ -379,7 +387,8 @@ def draw(layout, cells, path, width_px, overflow=None):
     legend_x = die[2] + 5.0
     legend_width = 80.0
     text_size = 3.4
-    step = 5.7 if overflow is None else 5.3
+    entries = len(groups) + 4 + (overflow is not None)
+    step = min(5.7, (die[3] - die[1] - 2 * text_size) / entries)
     y = die[3] - text_size
 
     def entry(index, words, line=False):
@@ -393,7 +402,7 @@ def draw(layout, cells, path, width_px, overflow=None):
 
     label(macro_text, "PLACED CELLS BY UNIT", legend_x, y, text_size)
     y -= step
-    for index, (name, _, _) in enumerate(GROUPS):
+    for index, (name, _, _) in enumerate(groups):
         entry(group_layers[index], f"{name.upper()} {counts[index]}")
     entry(macro_layer, "SRAM MACROS 9")
     for net, strap_layer in strap_layers.items():
@@ -425,7 +434,7 @@ def draw(layout, cells, path, width_px, overflow=None):
     height_px = round(width_px * area.height() / area.width())
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     view.save_image(str(path), width_px, height_px)
-    return {name: counts[index] for index, (name, _, _) in enumerate(GROUPS)}
+    return {name: counts[index] for index, (name, _, _) in enumerate(groups)}
 
 
 # MAIN
@@ -459,8 +468,10 @@ def main():
 
     text = unit_map.format_table(rows, mapped.statistics(), totals)
     text += "\n" + format_landing(landing(cells), f"{args.def_file}, {args.netlist}")
-    text += "\ncolours\n" + "".join(f"  #{colour:06x}  {name} ({counts[name]} cells)\n"
-                                    for name, colour, _ in GROUPS)
+    colours = dict((name, colour) for name, colour, _ in GROUPS)
+    colours[SPARES] = SPARE_COLOUR
+    text += "\ncolours\n" + "".join(f"  #{colours[name]:06x}  {name} ({count} cells)\n"
+                                    for name, count in counts.items())
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text)
     print(text, end="")
