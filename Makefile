@@ -465,12 +465,18 @@ shift-crossing-hold-case: $(ECO_DONE)
 # shift, the read-back of the committed hand-off views, and the reports of the scan enable and the
 # SRAM paths), then the whole sign-off run on the final layout and the hand-off views, which its
 # rebuilt check compares with the committed ones.
+# The read-back of the hand-off views (every level), the released DEFs (rdi and rdi_1250) and the
+# bad cases that need the final layout run here and not in CI.
 # make signoff at level rdi takes every level in turn, one sign-off run at a time since each run
 # takes about 30 GB. It goes on past a level that fails, and fails at the end if any level did.
 # level-signoff, or signoff at another level (make grade-signoff), takes one level.
 SIGNOFF_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1
 
-level-signoff: $(FINAL_GDS) own-checks handoff
+# Bad cases on the final layout
+SIGNOFF_CASES_rdi := scan-enable-case handoff-case released-def-case shift-crossing-hold-case
+SIGNOFF_CASES_rdi_1250 := released-def-case
+
+level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL))
 	signoff run $(SIGNOFF_CONFIG)
 	$(if $(ECO_LEVEL),$(MAKE) LEVEL=$(LEVEL) ir-against-release)
 
@@ -555,16 +561,16 @@ own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(
 	  openroad -exit -no_init scripts/clock_report.tcl
 
 # The continuous-integration run, for each level: the sign-off command on the sources, the flow
-# through placement with its own checks, equivalence of the placed netlist, the early sign-off run
-# on the placed design and the read-back of the committed hand-off views, which takes the flow on to
-# the final layout. Level rdi adds the four-state reset check and each own check seen to fail on its
-# bad case. Both grades check their released DEF, and the speed grade the pins of its committed
-# abstract. The ECO levels' layouts are made only by make signoff, so CI takes their sources (the
-# patch applied, lock, design, bench, coverage and mutants), the four-state reset check on the
-# patched copy and the early sign-off run on the patched RTL's netlist, and level rdi_eco1 the
-# unit bench of the frame number with its bad case.
+# through placement with its own checks, the floorplan check, equivalence of the placed netlist and
+# the early sign-off run on the placed design. Level rdi adds the four-state reset check and the bad
+# cases of cases, and the speed grade the pins of its committed abstract. The ECO levels' layouts
+# are made only by make signoff, so CI takes their sources (the patch applied, lock, design, bench,
+# coverage and mutants), the four-state reset check on the patched copy and the early sign-off run
+# on the patched RTL's netlist, and level rdi_eco1 the unit bench of the frame number with its bad
+# case. Nothing in CI goes past placement. The read-back of the hand-off views, the released DEFs
+# and the bad cases on the final layout run in make signoff.
 ifeq ($(LEVEL),rdi)
-ci: check place floorplan-check equiv early xprop cases handoff-check released-def grade-ci eco1-ci grade-eco1-ci
+ci: check place floorplan-check equiv early xprop cases grade-ci eco1-ci grade-eco1-ci
 	@echo "CI targets made: $^"
 else ifeq ($(LEVEL),rdi_eco1)
 ci: check xprop early frame-number-unit frame-number-case
@@ -573,7 +579,7 @@ else ifdef ECO_LEVEL
 ci: check xprop early
 	@echo "CI targets made at level $(LEVEL): $^"
 else
-ci: check place floorplan-check equiv early handoff-check released-def released-def-case same-pins
+ci: check place floorplan-check equiv early same-pins
 	@echo "CI targets made at level $(LEVEL): $^"
 endif
 
@@ -585,9 +591,10 @@ floorplan-check: $(PLACED)
 	env $(LAYOUT_SETTINGS) CHECK_DEF=$(CURDIR)/$(PLACED) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
 	  openroad -exit scripts/check_floorplan.tcl
 
-# Each own check must fail on its bad case.
-cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case scan-enable-case handoff-case \
-  released-def-case same-pins-case shift-crossing-hold-case drc-windows-case ir-against-release-case
+# Each own check must fail on its bad case. cases holds those on the sources and the placed design,
+# and the ones on the final layout run with make signoff (SIGNOFF_CASES_rdi).
+cases: $(PLACED) scan-case-swap scan-case-se xprop-case idle-case-lane idle-case-store unit-map-case \
+  same-pins-case drc-windows-case ir-against-release-case
 	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v > $(BUILD)/case_slvt.log 2>&1
 	! CHECK_DEF=$(CURDIR)/$(PLACED) FLOW_CONFIG=$(CURDIR)/tests/cases/wrong_pin_side.tcl openroad -exit scripts/check_floorplan.tcl > $(BUILD)/case_pin_side.log 2>&1
 	grep -Eq "FAIL +settings.pin_edges" $(BUILD)/case_pin_side.log
