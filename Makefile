@@ -560,31 +560,77 @@ own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(
 	env $(LAYOUT_SETTINGS) CLOCK_MODES='func $(CURDIR)/$(FUNC_SDC) shift $(CURDIR)/$(SHIFT_SDC)' \
 	  openroad -exit -no_init scripts/clock_report.tcl
 
-# The continuous-integration run, for each level: the sign-off command on the sources, the flow
-# through placement with its own checks, the floorplan check, equivalence of the placed netlist and
-# the early sign-off run on the placed design. Level rdi adds the four-state reset check and the bad
-# cases of cases, and the speed grade the pins of its committed abstract. The ECO levels' layouts
-# are made only by make signoff, so CI takes their sources (the patch applied, lock, design, bench,
-# coverage and mutants), the four-state reset check on the patched copy and the early sign-off run
-# on the patched RTL's netlist, and level rdi_eco1 the unit bench of the frame number with its bad
-# case. Nothing in CI goes past placement. The read-back of the hand-off views, the released DEFs
-# and the bad cases on the final layout run in make signoff.
+# CONTINUOUS INTEGRATION
+# Each level's CI runs the sign-off command on its sources (check), then its CI_TARGETS. The grades
+# take the flow through placement with its stops, the floorplan check, equivalence of the placed
+# netlist and the early sign-off run on the placed design. Level rdi adds the four-state reset check
+# and the bad cases of cases, and the speed grade the pins of its committed abstract. The ECO levels'
+# layouts are made only by make signoff, so CI applies the patch and runs the four-state reset check
+# and the early sign-off run on the patched RTL's netlist, and level rdi_eco1 the unit bench of the
+# frame number with its bad case. Nothing in CI goes past placement: the read-back of the hand-off
+# views, the released DEFs and the bad cases on the final layout run in make signoff.
 ifeq ($(LEVEL),rdi)
-ci: check place floorplan-check equiv early xprop cases grade-ci eco1-ci grade-eco1-ci
-	@echo "CI targets made: $^"
+CI_TARGETS := place floorplan-check equiv early xprop cases
 else ifeq ($(LEVEL),rdi_eco1)
-ci: check xprop early frame-number-unit frame-number-case
-	@echo "CI targets made at level $(LEVEL): $^"
+CI_TARGETS := xprop early frame-number-unit frame-number-case
 else ifdef ECO_LEVEL
-ci: check xprop early
-	@echo "CI targets made at level $(LEVEL): $^"
+CI_TARGETS := xprop early
 else
-ci: check place floorplan-check equiv early same-pins
-	@echo "CI targets made at level $(LEVEL): $^"
+CI_TARGETS := place floorplan-check equiv early same-pins
 endif
 
+.PHONY: level-ci ci-flow ci-prepare
+
+level-ci: check ci-flow
+
+ci-flow: $(CI_TARGETS)
+
+# make ci at level rdi first builds what the levels share, the patched copy and rdi's netlist, then
+# runs every level's check and ci-flow as parts, three at a time, each with its output and result
+# in build/ci. A part makes its targets one after another at THREADS, so three parts take about 12
+# threads, more only while a layout stage runs at its pinned count. A failed part lets the others
+# finish, and ci fails at the end.
+CI_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1
+CI_JOBS := 3
+CI_DIR := build/ci
+CI_PARTS := rdi.ci-flow $(addsuffix .check,$(CI_LEVELS)) $(addsuffix .ci-flow,$(filter-out rdi,$(CI_LEVELS)))
+
+ci-prepare: eco-sources synth
+
+ci-part-%:
+	@start=$$(date +%s); verdict=passed; \
+	$(MAKE) -j1 LEVEL=$(basename $*) $(patsubst .%,%,$(suffix $*)) > $(CI_DIR)/$*.log 2>&1 || verdict=failed; \
+	echo "$$verdict $$(( $$(date +%s) - start ))" > $(CI_DIR)/$*.result; \
+	echo "CI part $* $$verdict"
+
+# The speed grade's floorplan check makes level rdi's netlist, whose stamp rdi's own flow also
+# rewrites, so the two flows never run at once.
+ci-part-rdi_1250.ci-flow: | ci-part-rdi.ci-flow
+
+ifeq ($(LEVEL),rdi)
+ci:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	echo rdi.ci-prepare $(CI_PARTS) > $(CI_DIR)/parts
+	$(MAKE) ci-part-rdi.ci-prepare
+	if grep -q '^passed ' $(CI_DIR)/rdi.ci-prepare.result; then $(MAKE) -j$(CI_JOBS) $(addprefix ci-part-,$(CI_PARTS)); fi
+	for part in rdi.ci-prepare $(CI_PARTS); do \
+	  echo "==== $$part"; \
+	  cat $(CI_DIR)/$$part.log 2>/dev/null || echo "not run"; \
+	done
+	failed=; \
+	for part in rdi.ci-prepare $(CI_PARTS); do \
+	  grep -qs '^passed ' $(CI_DIR)/$$part.result || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAILED AT:$$failed"; false; fi; \
+	echo "CI PASSED: rdi.ci-prepare $(CI_PARTS)"
+else
+ci: level-ci
+endif
+
+# The sign-off command is held to THREADS jobs, since CI runs three levels at once.
 check: $(if $(ECO_LEVEL),eco-sources)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 floorplan-check: $(PLACED)
 	$(if $(OUTLINE_NETLIST),$(MAKE) LEVEL=rdi synth)
