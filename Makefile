@@ -588,7 +588,8 @@ ci-flow: $(CI_TARGETS)
 # make ci at level rdi first builds what the levels share, the patched copy and rdi's netlist, then
 # runs every level's check and ci-flow as parts, three at a time, each with its output and result
 # in build/ci. A part makes its targets one after another at THREADS, so three parts take about 12
-# threads, more only while a layout stage runs at its pinned count. A failed part lets the others
+# threads, more only while a layout stage runs at its pinned count. Parts start in the order of
+# CI_PARTS, rdi's flow first because the speed grade's waits for it. A failed part lets the others
 # finish, and ci fails at the end.
 CI_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1
 CI_JOBS := 3
