@@ -117,18 +117,19 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: trial floorplan-case grade eco1 grade-eco1 eco-sources level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: trial floorplan-case compact grade eco1 grade-eco1 eco-sources level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 # Level rdi's make also builds the speed grade and both ECO levels.
 ifeq ($(LEVEL),rdi)
-all: gds bench handoff grade eco1 grade-eco1
+all: gds bench handoff grade eco1 grade-eco1 compact
 else
 all: gds bench handoff
 endif
 
 # OTHER LEVELS
 # Each grade-NAME target is target NAME at level rdi_1250, such as make grade-signoff, each
-# eco1-NAME target is NAME at level rdi_eco1, and each grade-eco1-NAME is NAME at rdi_1250_eco1.
+# eco1-NAME target is NAME at level rdi_eco1, each grade-eco1-NAME is NAME at rdi_1250_eco1, and
+# each compact-NAME is NAME at rdi_compact.
 GRADE := rdi_1250
 
 grade:
@@ -139,6 +140,12 @@ eco1:
 
 grade-eco1:
 	$(MAKE) LEVEL=rdi_1250_eco1 all
+
+compact:
+	$(MAKE) LEVEL=rdi_compact all
+
+compact-%:
+	$(MAKE) LEVEL=rdi_compact $*
 
 grade-eco1-%:
 	$(MAKE) LEVEL=rdi_1250_eco1 $*

@@ -7,8 +7,9 @@ builds them in from the hand-off views below. Ports, registers and their behavio
 doc/interface.rst, and the floorplan and power grid are derived in doc/plan.rst. Each figure here
 names the run record that holds it. The block comes in two speed grades, release 1.0 at 1.125 GHz and
 the speed grade at 1.25 GHz, with the same pins, and release 1.2 adds a frame number to both by a
-functional ECO. The sections below describe release 1.0, and the last two give what differs in the
-speed grade and in release 1.2.
+functional ECO. Release 1.3 is a compact derivative of release 1.2 in a smaller die with new pin
+places. The sections below describe release 1.0, and the last three give what differs in the speed
+grade, in release 1.2 and in release 1.3.
 
 Hand-off views
 --------------
@@ -611,3 +612,135 @@ on VDD for ``rdi_eco1``, and 9 uV on VDD and 2 uV on VSS for ``rdi_1250_eco1``. 
 flip-flops, on an ungated leaf beside the buffer, draw about 11 uW of clock power there. The share
 of the 3% budget left to the SoC shrinks by the same amounts (on VDD from 8.30 mV to 8.29 mV for
 ``rdi_eco1``). Both stand open in tb/pending.
+
+Release 1.3: compact derivative
+-------------------------------
+
+Release 1.3 is a new layout of release 1.2's function for the SoC's smaller slots, level
+``rdi_compact``. The RTL, the registers, the ports and their budgets, the clocks and the modes are
+those of ``rdi_eco1``, with ``FRAME`` in bits 63:56 and ``ID`` version 0x02. Its views stand in
+handoff/rdi_compact/ with the five names of the other levels, and the list of its spare cells
+beside them (spare_cells.csv).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 181.44 x 103.68 um (18,811.7 um2), against release 1.0's 216.00 x 110.16 um. The SoC
+needs the new abstract, handoff/rdi_compact/rdi.lef, since every pin has a new place.
+
+- Each pin keeps its edge, layer and shape, and the order of the pins along each edge is release
+  1.0's: 132 on the west edge from y 0.73 to 103.07 um, 67 on the east edge from y 33.18 to
+  56.32 um, and the 144 bus inputs and the 144 bus outputs on the north and south edges from x
+  88.14 to 106.86 um, inside the middle third (60.48 to 120.96 um). Each bus output stays straight
+  below its input.
+- Pins are at least 0.096 um apart, two tracks of their layer.
+- ``make compact-floorplan-check`` holds the order against handoff/rdi.lef.
+
+Power
+~~~~~
+
+The M9 straps are the abstract's supply pins: VDD at x 3.22, 53.22, 103.22 and 153.22 um and VSS
+at x 28.22, 78.22, 128.22 and 178.22 um, 2.0 um wide, over the core's height (y 2.15 to
+101.53 um). VSS has the strap at the east edge beside the detection buffer. Below them the grid is
+the speed grade's: M8 straps of 1.7 um and M7 straps every 5.4 um, M5 every 2.7 um.
+
+The IR-drop analysis (signoff/rdi_compact.toml, ``[power]``) takes the same bump model as release
+1.0: 16 um bumps on a 50 um pitch for each rail, the VDD and VSS columns 25 um apart, here in two
+rows at y = 27 and 77 um, centred on the die. Each bump feeds its strap at three points, 7 um
+apart, so each rail has eight bumps and 24 feed points. An instance needs a bump over each of its
+eight straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (runs/r20_compact_signoff.rst)
+     - ``rdi_compact``
+     - Release 1.0
+   * - Power in the processing window (estimate)
+     - 57.5 mW, SRAMs 28.8 mW
+     - 56.7 mW, SRAMs 28.8 mW
+   * - Current per rail (estimate, power over 0.7 V)
+     - 82 mA
+     - 81 mA
+   * - Current per bump, each rail's eight bumps sharing evenly (estimate)
+     - 10.3 mA
+     - 10.1 mA on VDD (eight bumps), 8.1 mA on VSS (ten)
+   * - Block's IR drop, VDD and VSS (estimate)
+     - 7.54 mV, 6.04 mV, both at the detection buffer
+     - 12.7 mV, 9.3 mV
+   * - Left to the SoC of the 21 mV budget, VDD and VSS
+     - 13.5 mV, 15.0 mV
+     - 8.3 mV, 11.7 mV
+
+The drop stays under release 1.0's on both rails, so the SoC's share given with release 1.0 (8.3 mV
+on VDD and 11.7 mV on VSS) holds for this level too. The analysis reports the drop at every node
+but not the split of the current among the bumps, so the current per bump above is the rail's
+current over its eight bumps.
+
+Timing views
+~~~~~~~~~~~~
+
+The views are written as for the other levels, one corner a session, from constraints without the
+driving cell. The read-back (``make compact-handoff-check``) passed, with these worst slacks in the
+views, setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, func
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Stream inputs (35)
+     - 76.60
+     - 20.43
+   * - Stream outputs (60)
+     - 282.35
+     - 19.32
+   * - Register port inputs (24)
+     - 419.96
+     - 12.71
+   * - Register port outputs (34)
+     - 537.55
+     - 18.45
+   * - Bus inputs (144)
+     - 709.60
+     - 12.73
+   * - Bus outputs (144)
+     - 636.65
+     - 30.33
+
+The shift-mode hold between the clocks at FF is +54.1 ps from ``core_clk`` to ``fabric_clk`` and
++63.6 ps back, so the top may bring the two clock pins within 31 ps of each other in shift mode,
+less its own hold margin, as for release 1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 432 spare cells in 36 clusters, 1.06% of its 40,899 cells. Each cluster holds
+a scan flip-flop (SDFHx1), two inverters (INVx1), NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1, OA21x2,
+BUFx2 and the two tie cells (TIELOx1, TIEHIx1), all in LVT. The clusters stand on a 20 um grid over
+the rows, and no logic cell lies farther than 14.1 um from a cluster's centre (limit 20 um). Every
+input of a spare is tied to its cluster's TIELOx1, its outputs are open, and no spare is on a clock
+net or a scan chain. handoff/rdi_compact/spare_cells.csv gives each spare's name, cell, place and
+cluster. It is generated from the final layout by ``make compact-spare-list-committed``
+(scripts/spare_list.py), and ``make compact-spares-check`` holds the layout to it.
+
+A fix in metal alone takes the spares of the clusters nearest to the logic that it changes:
+
+- each spare input that the fix needs is cut from the tie net and joined to its new driver, and the
+  spare's output is joined to its load, on the layers above M1;
+- a spare flip-flop is clocked from a leaf of the core tree near it, and joined into a scan chain or
+  has its SI and SE left tied, in which case it must be added to the scan check's list of tied
+  spares;
+- the spare list, the netlist and the views are written again, and unused spares stay tied.
+
+What differs from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Die, pins' places, M9 straps and bumps, as above. Nothing else of the abstract's kind changes:
+  pins on M4 and M5, signals up to M7, M8 and M9 obstructed.
+- The chirp store has one cell channel between the bank pairs and a routing gap at the west edge,
+  in place of three channels (plan, "Compact derivative").
+- Port buffers are placed by the placer as in release 1.0, not at the pins as in the speed grade.
+- The spare cells and their list are new.
+- The frame time, the registers and every port budget are those of release 1.2.
