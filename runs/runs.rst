@@ -247,3 +247,13 @@ release 1.2), and rows r19 on the compact derivative (level ``rdi_compact``, rel
      - not run
      - 5,735 placed (67% with macros)
      - r19_compact_trials.rst
+   * - r20 compact
+     - a803c0f, scripts a43ff71
+     - whole sign-off run, FAIL (record: no row yet), then with ``--record`` PASS; own checks pass
+     - +34.3 (sign-off)
+     - 0
+     - +8.8 (FF)
+     - 9
+     - 0
+     - 6,045
+     - r20_compact_signoff.rst

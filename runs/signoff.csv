@@ -47,6 +47,22 @@ rdi_1250_eco1,setup_slack_ns,0.027552
 rdi_1250_eco1,synth_cells,35255
 rdi_1250_eco1,timed_endpoints,34336
 rdi_1250_eco1,wire_length_um,279696
+rdi_compact,bench_frame_cycles,24736
+rdi_compact,bench_process_end_ns,25694.3
+rdi_compact,bench_process_start_ns,3728.71
+rdi_compact,cell_area_um2,6045.47
+rdi_compact,core_area_um2,17598.6
+rdi_compact,die_area_um2,18811.7
+rdi_compact,excepted_endpoints,252
+rdi_compact,exceptions,9
+rdi_compact,hold_slack_ns,0.008805
+rdi_compact,max_delays_ns,0.889
+rdi_compact,period_ns,0.88889
+rdi_compact,power_mw,57.4745
+rdi_compact,setup_slack_ns,0.034265
+rdi_compact,synth_cells,34364
+rdi_compact,timed_endpoints,34336
+rdi_compact,wire_length_um,276013
 rdi_eco1,bench_frame_cycles,24736
 rdi_eco1,bench_process_end_ns,25694.3
 rdi_eco1,bench_process_start_ns,3728.71
