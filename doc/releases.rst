@@ -42,10 +42,10 @@ of paths at an SRAM, the power and the IR drop.
      - release 1.1's final database and the frame-number ECO
      - handoff/rdi_1250_eco1/
    * - ``rdi_compact``
-     - 1.3, being built
+     - 1.3, signed off in the working build (r20)
      - 1.125 GHz
-     - the function of release 1.2 in a die of at most 19,000 um2
-     - none yet
+     - the function of release 1.2 in a die of 181.44 x 103.68 um
+     - handoff/rdi_compact/
 
 Release 1.0, level ``rdi``
 --------------------------
@@ -503,16 +503,64 @@ releases 1.0 and 1.1.
 Release 1.3, level ``rdi_compact``
 ----------------------------------
 
-Release 1.3 is a compact derivative of release 1.2's function, with the same clocks, in a die of at
-most 19,000 um2 and an aspect of 1.5 to 2.0, for the SoC's cost-reduced revision. Pins keep their
-edges and order at new positions. Its locked limits plan 36,000 cells and keep the frame goal of
-33,750 cycles. It is being built, and none of its figures has been measured or signed off yet.
+Release 1.3 is a compact derivative of release 1.2's function, with the same clocks, in a die of
+181.44 x 103.68 um (18,811.7 um2, aspect 1.75) for the SoC's cost-reduced revision, against at most
+19,000 um2 and an aspect of 1.5 to 2.0. Pins keep release 1.0's edges and order at new places, and
+the layout carries spare cells for metal-only fixes. The plan's section "Compact derivative" derives
+the outline, the arrangement of the chirp store, the grid and the spares, and the integration notes
+give what the SoC sees.
+
+Two arrangements of the chirp store were placed and taken to global route (runs/r19_compact_trials.rst).
+One cell channel between the bank pairs and a routing gap at the west edge gave 9 tracks of
+overflow against 84, 6% shorter wires and 23.1 ps of setup slack against 15.0 ps, and every lane
+landed in the lane region, so the outline was fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``rdi_compact`` (runs/r20_compact_signoff.rst)
+   * - Sign-off command
+     - SIGNOFF PASS
+     - PASS in the working build, 29 checks, figures recorded
+   * - Die area, aspect, starting utilization
+     - at most 19,000 um2, 1.5 to 2.0, about 62%
+     - 18,811.7 um2, 1.75, 62.35%
+   * - Setup at SS, hold at FF
+     - not negative
+     - +34.3 ps, +8.8 ps
+   * - Frame cycles
+     - at most 33,750
+     - 24,736
+   * - IR drop, VDD and VSS (estimate)
+     - at most 12.7 and 9.3 mV
+     - 7.54 and 6.04 mV
+   * - Shift-mode hold between the clocks at FF
+     - at least 31 ps each way
+     - +54.1 ps, +63.6 ps
+   * - Clock insertion at SS, port registers from the mean
+     - under 300 ps, within 30 ps
+     - 228 to 251 ps, 14.7 ps
+   * - SLVT share
+     - at most 35%
+     - 12.8%
+   * - Spare cells
+     - about 1%, every logic cell near a cluster
+     - 432 in 36 clusters, 1.06%, within 14.1 um of a cluster (limit 20 um)
+   * - Cells at synthesis
+     - 36,000 planned
+     - 34,364
+
+Release 1.3 also closes three findings on release 1.2 (doc/design_review.rst, rows F3 to F5): the
+README is short, CI stops at placement and runs the levels side by side, and a long run of the
+patched top at its ports counts 260 frames through the wrap of ``FRAME`` (``make frame-wrap``).
 
 Rebuilding a release
 --------------------
 
-``make`` rebuilds every result of the four built levels from the committed files, into build/,
-build/rdi_1250, build/rdi_eco1 and build/rdi_1250_eco1. The hand-off views of each level come out
+``make`` rebuilds every result of the five levels from the committed files, into build/,
+build/rdi_1250, build/rdi_eco1, build/rdi_1250_eco1 and build/rdi_compact. The hand-off views of each level come out
 in its build folder's handoff/ (GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and the
 SDC of both modes). Stages rerun only when the content of their inputs changes.
 
@@ -538,4 +586,7 @@ the sources includes the extra bench of the RTL in tests/idle:
   need no final layout, each of which must fail;
 - at ``rdi_1250``, the same-pins check on its committed abstract;
 - at both ECO levels, the four-state reset check on the patched copy;
-- at ``rdi_eco1``, the unit bench of the frame number with its bad case.
+- at ``rdi_eco1``, the unit bench of the frame number and the long run of the patched top through
+  the wrap of ``FRAME``, each with its bad case;
+- at ``rdi_compact``, the floorplan check with its bad case and the scan trace's bad cases with the
+  spare list.
