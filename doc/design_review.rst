@@ -320,7 +320,8 @@ for what it leaves to its users (rows F3 to F5).
      - medium
      - CI keeps every item that the requirements name at every level, and the checks on the final
        layout run in ``make signoff``. The README says where each check runs.
-     - CI's own timing, printed by .ci/run
+     - .ci/run's own timing: a clean clone of commit 7158f5e passed CI in 1,016 s with the machine
+       otherwise idle, all five levels in
    * - F5
      - The top bench never counts past frame 11, so ``det_tdata[63:60]`` stuck at 0 passes it.
      - medium
