@@ -366,8 +366,11 @@ drc-seeds: $(FINAL_GDS)
 	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j 4 --out $(DRC_SEED_DIR)/$(LEVEL)-$$seed || exit 1; \
 	done
 
+# The compact die is cut into 19 x 11 windows, against the released die's 22 x 12.
+DRC_GRID := $(if $(filter rdi_compact,$(LEVEL)),--die 181.44 103.68 --grid 19 11)
+
 drc-windows:
-	$(PYTHON) scripts/drc_windows.py $(if $(ECO_LEVEL),--eco $(BASE_BUILD)/flow/final.def $(FINAL_DEF)) \
+	$(PYTHON) scripts/drc_windows.py $(DRC_GRID) $(if $(ECO_LEVEL),--eco $(BASE_BUILD)/flow/final.def $(FINAL_DEF)) \
 	  $(wildcard build/signoff/$(LEVEL)) $(sort $(wildcard $(DRC_SEED_DIR)/$(LEVEL)-[0-9]*/))
 
 drc-windows-case:

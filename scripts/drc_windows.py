@@ -89,13 +89,17 @@ def drc_verdict(run):
 
 
 def main():
+    global COLUMNS, ROWS
     parser = argparse.ArgumentParser(description="DRC windows covered by sampled deck runs.")
     parser.add_argument("--die", nargs=2, type=float, default=[216.0, 110.16], metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--eco", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
                         help="also require every window that holds a cell added since START_DEF")
+    parser.add_argument("--grid", nargs=2, type=int, default=[COLUMNS, ROWS], metavar=("COLUMNS", "ROWS"),
+                        help="windows of the deck across and up the die")
     parser.add_argument("runs", nargs="+", help="output folders of signoff run --only drc")
     args = parser.parse_args()
     die_width, die_height = args.die
+    COLUMNS, ROWS = args.grid
 
     covered = {}
     failed = False
