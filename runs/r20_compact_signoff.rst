@@ -112,6 +112,32 @@ The drop is lower than release 1.0's on a core a fifth smaller because the grid 
 speed grade's, and the worst point on both rails is the detection buffer, between the east VSS strap
 and the last VDD strap 25 um west of it.
 
+Seeded DRC runs
+---------------
+
+The deck cuts the compact die into 19 x 11 windows, 209 in all, and each run checks 42 of them.
+``make LEVEL=rdi_compact drc-seeds`` ran seeds 1 to 6 on the same GDS (seeds 7 and 8 were stopped
+to leave the machine to the release run), and every run passed. With the whole run's own draw they
+checked 129 of the 209 windows (``scripts/drc_windows.py --die 181.44 103.68 --grid 19 11``, run
+on the whole run's folder and the six seeded ones). The record of windows first read the compact
+die on release 1.0's grid of 22 x 12 and found two clips in one window, so it now takes each die's
+grid. New windows fell from 27 at the first seed to 3 and 7 at the fifth and sixth, and the 80
+unchecked windows lie mostly over the banks at the west, as on the released layouts (r15).
+
+.. code-block:: text
+
+   #...#....##.######.   (north)
+   ....#.....#########
+   ...###...#########.
+   ....##...#####.###.
+   #...##########.###.
+   #.##############...
+   #.#.####.#########.
+   #...##...##########
+   ....##....#.#####.#
+   ....#.#..#########.
+   .#.#.#...#.##.####.   (south)
+   DRC WINDOWS: 129 of 209 checked, 80 not checked
+
 Not run here: the release bars (``--release``) and the clean-checkout rebuild, which are the release
-run's, and the seeded DRC runs of the compact layout. The sign-off's DRC check sampled its own
-windows only.
+run's.
