@@ -42,7 +42,7 @@ of paths at an SRAM, the power and the IR drop.
      - release 1.1's final database and the frame-number ECO
      - handoff/rdi_1250_eco1/
    * - ``rdi_compact``
-     - 1.3, signed off in the working build (r20)
+     - 1.3, clean-checkout release run r21
      - 1.125 GHz
      - the function of release 1.2 in a die of 181.44 x 103.68 um
      - handoff/rdi_compact/
@@ -521,9 +521,10 @@ landed in the lane region, so the outline was fixed with it.
    * - Figure
      - Target
      - ``rdi_compact`` (runs/r20_compact_signoff.rst)
-   * - Sign-off command
-     - SIGNOFF PASS
-     - PASS in the working build, 29 checks, figures recorded
+   * - Sign-off command, release bars
+     - SIGNOFF PASS, ``--release`` passes
+     - PASS in the working build (r20) and from a clean checkout, with the same final DEF (r21);
+       ``--release`` passes, nothing open (r21)
    * - Die area, aspect, starting utilization
      - at most 19,000 um2, 1.5 to 2.0, about 62%
      - 18,811.7 um2, 1.75, 62.35%

@@ -257,3 +257,13 @@ release 1.2), and rows r19 on the compact derivative (level ``rdi_compact``, rel
      - 0
      - 6,045
      - r20_compact_signoff.rst
+   * - r21 release
+     - 6195aed
+     - clean-checkout ``make signoff`` of all five levels, PASS; release bars of ``rdi_compact``
+     - +34.3 (``rdi_compact``, sign-off)
+     - 0
+     - +8.8 (FF)
+     - as r20
+     - 0
+     - 6,045
+     - r21_release_1_3.rst
