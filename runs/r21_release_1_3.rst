@@ -52,7 +52,10 @@ at 04:53, two hours after the start. The layouts of all five levels took four mi
 and each level's own checks and sign-off run took 20 to 25 minutes.
 
 ``signoff run signoff/rdi_compact.toml --release`` then gave SIGNOFF PASS with 30 checks at 05:07,
-with nothing open for the level: tb/pending holds no row of ``rdi_compact``.
+with nothing open for the level: tb/pending holds no row of ``rdi_compact``. At the release bars only
+the design's own bench counts for the mutants: 27 of 30, with the survivors of release 1.2 (bit 17
+of the shift step in the sequencer, a lane clock gate's test enable stuck at 1, and the sequencer's
+frame end stuck at 0 in its running flag), against the bar of 26.
 
 CI (.ci/run in a clean clone of 7158f5e, whose code equals 6195aed's) passed in 1,016 s with the
 machine otherwise idle, before this run started.
