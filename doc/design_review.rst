@@ -330,3 +330,74 @@ for what it leaves to its users (rows F3 to F5).
        through the wrap.
      - ``make frame-wrap``, failing on ``frame-wrap-case`` (bit 63 stuck at 0, caught at the 129th
        start)
+
+Metal-only ECO 2
+----------------
+
+The abort-reporting ECO (level ``rdi_compact_eco2``) was reviewed against the requirements, the
+plan's section on it and the released project, working cases through ordinary operation, limits,
+mode changes and budgets. The flag register's logic, the ``ID`` change, the output budget of
+``det_tdata[49]``, the port-register skew, the IR drop, the shift-mode hold from fabric to core, an
+abort in chirp 5 followed by a start, an abort during a discard, a core reset in the drain and an
+abort outside capture held. Release 1.3 was also read for what it leaves to its users (rows F6 and
+F7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Rerouting the touched nets redraws M6 and M7. The flag and the event tap the core reset, the
+       start, the frame fault and a clock leaf, several of which already run on M6 and M7. In release
+       1.3's final DEF 3,073 of 44,466 nets and 26 of 352 clock leaves have wires there. Destroying and routing a touched net again, as the functional ECO did,
+       also lets the router move neighbours and clock trunks, so V5 to M7 change and the [frozen]
+       ``layers`` check fails, with far more nets routed again than the change needs.
+     - high
+     - A touched net keeps all its wiring. Only a new branch is added on M2 to M5, from the nearest
+       point of its wiring, and only the stub of a pin that leaves is cut, never above V4. The
+       branches are routed with every other wire held and spliced into the DEF. The touched nets are
+       listed with their layers in the plan before the first ECO run, and the target on nets routed
+       again (22) comes from that list.
+     - the whole sign-off run of ``rdi_compact_eco2``: [frozen] with V5 to V9 and M6 to M9 under
+       ``layers``, and the goal ``nets_rerouted``
+   * - P2
+     - The event's fix is not a local pin move. The only net that carries the format error alone is
+       the capture register's QN, whose wiring ends 45 um west of the event gate. A local gate of
+       the frame fault and the abort loses a format error taken in the cycle of an abort, and moving
+       the gate's input to that QN adds about 106 um on an x1 output, near the 320 ps slew limit.
+     - medium
+     - A spare buffer at the end of the QN's wiring drives a new route of 48 um to the event gate
+       (9.3 fF, 58 ps estimated at SS). The flush and the error flag keep the frame fault. Each new
+       route's length, load and slew are stated in the plan before the first ECO run, and the flag's
+       route to its port buffer gets two spare buffers about 40 um apart.
+     - the patched bench, whose abort runs sweep an early ``spec_tlast`` across the cycle of the
+       abort; the electrical and slack checks of the whole sign-off run
+   * - F7
+     - The ECO starts from ``rdi_compact``'s released layout, but only ``rdi`` and ``rdi_1250`` had
+       a released-DEF check. Release 1.3's final DEF was compared with its working build outside
+       any check.
+     - medium
+     - ``make LEVEL=rdi_compact released-def`` holds it to release 1.3's sha256 (2c9dbd4b...), as
+       the other two are held, and runs in ``make signoff`` at that level.
+     - ``make signoff``, failing on ``make LEVEL=rdi_compact released-def-case``
+   * - F6
+     - The README said that one mutant survives at every level, but the release run of 1.3 counted
+       three survivors at the release bars of ``rdi_compact``, where only the design's own bench
+       counts: bit 17 of lane 5's shift step stuck at 1, lane 2's clock-gate test enable stuck at 1,
+       and the sequencer's frame end stuck at 0 in its running flag.
+     - low
+     - The README lists the survivors with every bench and at the release bars. None of the three
+       can be seen at the ports. The test enable only adds clock edges to lane 2 while it holds no
+       result, and the frame end only lets the idle sequencer read the chirp store, whose data the
+       clock-gated lanes never take. Both are caught by the idle bench (tests/idle), which counts
+       with every bench. Bit 17 can't change a lane's bin pair (position bits 11:4). It matters only
+       in a frame of two or more passes, which needs at least seven hypotheses, so the window rule
+       keeps ``|SHIFT_STEP|`` at 21 or less, and then bit 17 of six steps is already 1 for a
+       negative step and never reached for a positive one. No bench can catch it.
+     - ``make LEVEL=rdi_compact_eco2 idle-case-survivors`` (idle bench, run ``frames``) on both
+       mutations, in CI; the mutant check of the whole sign-off run

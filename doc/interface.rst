@@ -190,9 +190,9 @@ outside its fields read as 0.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5244_0n01, 0x5244_0n02 from release 1.2
+     - 0x5244_0n01, 0x5244_0n02 from release 1.2, 0x5244_0n03 in release 1.4
      - 31:16 0x5244, 15:8 lane count ``LANES`` (n), 7:0 version: 0x01 in releases 1.0 and 1.1,
-       0x02 in release 1.2
+       0x02 in releases 1.2 and 1.3, 0x03 in release 1.4
    * - 0x04
      - ``COMMAND``
      - WO
@@ -306,8 +306,9 @@ shows at the next read.
        the core
    * - 4
      - ``FORMAT_ERROR``
-     - the core found a chirp without ``spec_tlast`` on its 128th beat, a chirp with ``spec_tlast``
-       before its 128th beat, or took an abort
+     - the core found a chirp without ``spec_tlast`` on its 128th beat or a chirp with
+       ``spec_tlast`` before its 128th beat. Before release 1.4 an abort that ended a capture set it
+       too.
    * - 5
      - ``ABORTED``
      - an abort ended a capture
@@ -341,9 +342,10 @@ within one 16-bin window of the chirp store (plan, "Window rule").
 The core takes a start only while it is idle, that is when no frame is in capture, processing or
 drain. It then copies the snapshot, clears ``FLUSH`` and the frame's error flag, sets ``STARTED`` and
 begins to capture with the next spectrum beat. A start that finds the core busy sets ``DROPPED`` and
-leaves the running frame alone. An abort that finds the core in capture sets ``ABORTED`` and
-``FORMAT_ERROR`` and ends the capture as described below; an abort at any other time sets
-``DROPPED``. ``HANDSHAKE`` falls about eight fabric cycles after the command, and a new command can
+leaves the running frame alone. An abort that finds the core in capture sets ``ABORTED`` (and, before
+release 1.4, ``FORMAT_ERROR``) and ends the capture as described below; an abort at any other time
+sets ``DROPPED``. From release 1.4 ``FORMAT_ERROR`` means a malformed chirp alone, also when the
+chirp's early ``spec_tlast`` is taken in the same cycle as the abort. ``HANDSHAKE`` falls about eight fabric cycles after the command, and a new command can
 then be written.
 
 Frame capture
@@ -401,13 +403,23 @@ stays busy until the last beat is taken.
      - Bin (0 to 127)
    * - 48
      - The frame's error flag
-   * - 55:49
+   * - 49
+     - ``ABORTED``, the frame's abort flag, in release 1.4. Earlier releases send 0 here.
+   * - 55:50
      - 0
    * - 63:56
-     - ``FRAME``, the frame number, in release 1.2. Releases 1.0 and 1.1 send 0 here.
+     - ``FRAME``, the frame number, from release 1.2. Releases 1.0 and 1.1 send 0 here.
 
-The error flag is that of the frame whose detections the beat carries. It is cleared when the next
-frame starts, so software clearing ``FORMAT_ERROR`` never changes it.
+The error flag is that of the frame whose detections the beat carries. It is set by a malformed
+chirp and by an abort that ends the capture. It is cleared when the next frame starts, so software
+clearing ``FORMAT_ERROR`` never changes it.
+
+From release 1.4 (level ``rdi_compact_eco2``) bit 49 tells an aborted frame from one with a bad
+chirp. It is 1 when the frame whose detections the beat carries was ended by an abort in capture,
+and 0 otherwise, also when the frame had a format error alone. A core reset and the next accepted
+start clear it, and a fabric reset leaves it. It changes only when a start is accepted or an abort
+is taken in capture, never during a drain, so all 128 beats of a frame carry the same value. A
+frame with a format error that was also aborted has bits 48 and 49 set.
 
 Frame number
 ~~~~~~~~~~~~
@@ -456,14 +468,15 @@ in reset. On release the logic leaves reset at the fourth or fifth edge after th
      - 16 ``core_clk`` cycles, clock running
      - Stops the frame in any phase and returns the core to idle with ``FLUSH`` set. Lanes, clock
        gates, pipeline flags and the detection output are cleared. From release 1.2 ``FRAME`` is set
-       to 255, so the next accepted start is frame 0. The chirp store and the detection
+       to 255, so the next accepted start is frame 0, and in release 1.4 the abort flag of bit 49 is
+       cleared. The chirp store and the detection
        buffer keep their contents, which no later frame reads before writing. A command that is pending
        when the core leaves reset is acknowledged and reported as ``DROPPED``. While it lasts,
        ``STATUS.CORE_RESET`` is set and the fabric drops every command.
    * - ``fabric_rst_n``
      - 16 ``fabric_clk`` cycles, clock running
      - Returns the registers, ``EVENTS``, ``IRQ_ENABLE`` and ``ctrl_irq`` to their reset values, and
-       leaves ``FRAME`` as it was. A
+       leaves ``FRAME`` and the abort flag as they were. A
        command already sent goes on in the core: a frame that has started runs to its end, and its
        events after the fabric reset are reported. The snapshot stays as it was until ``HANDSHAKE``
        falls.
