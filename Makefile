@@ -23,6 +23,9 @@ SIGNOFF_HOME ?= /opt/signoff
 # Release 1.3 is the compact derivative (level rdi_compact): release 1.2's function from the same
 # patched copy, laid out afresh in a smaller die with its own floorplan, flow settings, build
 # folder and hand-off views. It keeps release 1.0's clocks and constraints.
+# Release 1.4 reports aborts apart from format errors by a metal-only ECO on the compact layout
+# (level rdi_compact_eco2). Its RTL and bench come from a second patch on top of the first, in
+# build/eco2/src, and its layout from rdi_compact's final layout with spare cells rewired.
 LEVEL ?= rdi
 ECO_LEVELS := rdi_eco1 rdi_1250_eco1
 BASE_LEVEL := $(patsubst %_eco1,%,$(LEVEL))
@@ -41,6 +44,18 @@ HANDOFF_COMMITTED := handoff/$(LEVEL)
 LEVEL_FLOW_CONFIG := flow/$(LEVEL).tcl
 UNIT_IMAGE := runs/units_$(LEVEL).png
 PATCHED_SOURCES := 1
+else ifeq ($(LEVEL),rdi_compact_eco2)
+BUILD := build/$(LEVEL)
+DESIGN := designs/$(LEVEL).json
+FUNC_SDC := constraints/rdi_func.sdc
+HANDOFF_COMMITTED := handoff/$(LEVEL)
+LEVEL_FLOW_CONFIG := flow/rdi_compact.tcl
+UNIT_IMAGE := runs/units_$(LEVEL).png
+PATCHED_SOURCES := 1
+ECO_LEVEL := 1
+METAL_ECO := 1
+BASE_LEVEL := rdi_compact
+BASE_BUILD := build/rdi_compact
 else
 BUILD := build/$(LEVEL)
 DESIGN := designs/$(LEVEL).json
@@ -91,13 +106,29 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_RELEASED_SOURCES)
 
 eco-sources: $(ECO_SRC)/applied
 
+# The abort-reporting patch applies on top of the frame-number patch, to a copy of that copy.
+ABORT_PATCH := eco/abort_report.patch
+ABORT_SRC := build/eco2/src
+
+$(ABORT_SRC)/applied: $(ECO_SRC)/applied $(ABORT_PATCH)
+	rm -rf $(ABORT_SRC)
+	mkdir -p $(ABORT_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ABORT_SRC)/
+	patch -d $(ABORT_SRC) -p1 -F0 --no-backup-if-mismatch < $(ABORT_PATCH)
+	touch $@
+
+eco2-sources: $(ABORT_SRC)/applied
+
+PATCHED_SRC := $(if $(filter rdi_compact_eco2,$(LEVEL)),$(ABORT_SRC),$(ECO_SRC))
+
 ifdef PATCHED_SOURCES
-$(filter $(ECO_SRC)/%,$(RTL_FILES) $(BENCH_FILES)) $(ECO_SRC)/tests/idle/rdi_idle_tb.sv: $(ECO_SRC)/applied ;
+$(filter $(PATCHED_SRC)/%,$(RTL_FILES) $(BENCH_FILES)) $(PATCHED_SRC)/tests/idle/rdi_idle_tb.sv: $(PATCHED_SRC)/applied ;
 endif
 
 # The unit bench of the frame number, with its bad case of the wrap.
 include tests/eco/frame_number.mk
 include tests/frame_wrap/frame_wrap.mk
+include tests/eco/abort_report.mk
 
 SHIFT_SDC := constraints/rdi_shift.sdc
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
@@ -117,11 +148,11 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: trial floorplan-case compact grade eco1 grade-eco1 eco-sources level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: trial floorplan-case compact grade eco1 grade-eco1 eco-sources eco2-sources eco-record eco-record-committed level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 # Level rdi's make also builds the speed grade and both ECO levels.
 ifeq ($(LEVEL),rdi)
-all: gds bench handoff grade eco1 grade-eco1 compact
+all: gds bench handoff grade eco1 grade-eco1 compact compact-eco2
 else
 all: gds bench handoff
 endif
@@ -129,7 +160,7 @@ endif
 # OTHER LEVELS
 # Each grade-NAME target is target NAME at level rdi_1250, such as make grade-signoff, each
 # eco1-NAME target is NAME at level rdi_eco1, each grade-eco1-NAME is NAME at rdi_1250_eco1, and
-# each compact-NAME is NAME at rdi_compact.
+# each compact-NAME is NAME at rdi_compact and each compact-eco2-NAME is NAME at rdi_compact_eco2.
 GRADE := rdi_1250
 
 grade:
@@ -143,6 +174,12 @@ grade-eco1:
 
 compact:
 	$(MAKE) LEVEL=rdi_compact all
+
+compact-eco2:
+	$(MAKE) LEVEL=rdi_compact_eco2 all
+
+compact-eco2-%:
+	$(MAKE) LEVEL=rdi_compact_eco2 $*
 
 compact-%:
 	$(MAKE) LEVEL=rdi_compact $*
@@ -249,7 +286,7 @@ include tests/spares/spares.mk
 
 IDLE_TOP := rdi_idle_tb
 IDLE_DIR := $(BUILD)/idle
-IDLE_BENCH_FILES := $(if $(PATCHED_SOURCES),$(ECO_SRC)/)tb/rdi_model_pkg.sv $(if $(PATCHED_SOURCES),$(ECO_SRC)/)tests/idle/rdi_idle_tb.sv
+IDLE_BENCH_FILES := $(if $(PATCHED_SOURCES),$(PATCHED_SRC)/)tb/rdi_model_pkg.sv $(if $(PATCHED_SOURCES),$(PATCHED_SRC)/)tests/idle/rdi_idle_tb.sv
 IDLE_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(IDLE_BENCH_FILES)
 read_extra_bench = python3 -c 'import re, sys, tomllib; t = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
   b = [b for b in t["extra_bench"] if b["top"] == "$(IDLE_TOP)"][0]; print(eval(sys.argv[1]))'
@@ -296,11 +333,20 @@ idle-case-lane:
 idle-case-store:
 	$(call idle_case,store,rtl/rdi_sequencer.sv,tests/cases/sequencer_runs_on.patch,^BENCH FAIL frames: chirp store read: u_engine\.u_store\.g_bank\[[0-7]\]\.u_bank\.u_ram .* while the core is idle)
 
+# Two mutants that the top bench can't see at the ports survive at the release bars: lane 2's test
+# enable stuck at 1 and the sequencer's frame end stuck at 0 in its running flag. The idle bench
+# must catch both on the level's own sources.
+.PHONY: idle-case-survivors
+
+idle-case-survivors: $(if $(PATCHED_SOURCES),$(PATCHED_SRC)/applied)
+	$(call idle_case,test_enable,$(filter %/rdi_engine.sv,$(RTL_FILES)),tests/cases/lane2_clock_gate_test_enable.patch,^BENCH FAIL frames: lane clock u_engine\.g_lane\[2\]\.u_gate\.u_icg rose while the core is idle)
+	$(call idle_case,frame_end,$(filter %/rdi_sequencer.sv,$(RTL_FILES)),tests/cases/sequencer_frame_end_stuck.patch,^BENCH FAIL frames: chirp store read: u_engine\.u_store\.g_bank\[[0-7]\]\.u_bank\.u_ram .* while the core is idle)
+
 # UNITS
 # Cells and area by unit of the synthesized netlist, and the final layout drawn by the same units.
 # The inputs may come from another build, for example UNIT_NETLIST=/path/to/build/synth/rdi.v.
 UNIT_DIR := $(BUILD)/units
-UNIT_PLAN ?= $(if $(filter rdi_compact,$(LEVEL)),compact)
+UNIT_PLAN ?= $(if $(filter rdi_compact%,$(LEVEL)),compact)
 UNIT_NETLIST ?= $(NETLIST)
 UNIT_DEF ?= $(FINAL_DEF)
 UNIT_LAYOUT_NETLIST ?= $(FINAL_NETLIST)
@@ -366,11 +412,11 @@ drc-seeds: $(FINAL_GDS)
 	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j 4 --out $(DRC_SEED_DIR)/$(LEVEL)-$$seed || exit 1; \
 	done
 
-# The compact die is cut into 19 x 11 windows, against the released die's 22 x 12.
-DRC_GRID := $(if $(filter rdi_compact,$(LEVEL)),--die 181.44 103.68 --grid 19 11)
+# The compact die, also the ECO's on it, is cut into 19 x 11 windows, against the released die's 22 x 12.
+DRC_GRID := $(if $(filter rdi_compact%,$(LEVEL)),--die 181.44 103.68 --grid 19 11)
 
 drc-windows:
-	$(PYTHON) scripts/drc_windows.py $(DRC_GRID) $(if $(ECO_LEVEL),--eco $(BASE_BUILD)/flow/final.def $(FINAL_DEF)) \
+	$(PYTHON) scripts/drc_windows.py $(DRC_GRID) $(if $(ECO_LEVEL),--$(if $(METAL_ECO),eco-nets,eco) $(BASE_BUILD)/flow/final.def $(FINAL_DEF)) \
 	  $(wildcard build/signoff/$(LEVEL)) $(sort $(wildcard $(DRC_SEED_DIR)/$(LEVEL)-[0-9]*/))
 
 drc-windows-case:
@@ -495,7 +541,7 @@ same-pins-case:
 # the check must fail from fabric_clk to core_clk.
 SHIFT_CROSSING_CASE_DIR := $(BUILD)/shift-crossing-hold-case
 
-CROSSING_FLOORS := $(if $(filter rdi_compact,$(LEVEL)),CROSSING_FLOOR_CORE_TO_FABRIC=31.0 CROSSING_FLOOR_FABRIC_TO_CORE=31.0)
+CROSSING_FLOORS := $(if $(filter rdi_compact%,$(LEVEL)),CROSSING_FLOOR_CORE_TO_FABRIC=31.0 CROSSING_FLOOR_FABRIC_TO_CORE=31.0)
 
 shift-crossing-hold: $(ECO_DONE)
 	env $(LAYOUT_SETTINGS) $(CROSSING_FLOORS) CROSSING_THREADS=$(THREADS) openroad -exit -no_init -no_splash scripts/shift_crossing_hold.tcl
@@ -522,14 +568,15 @@ shift-crossing-hold-case: $(ECO_DONE)
 # make signoff at level rdi takes every level in turn, one sign-off run at a time since each run
 # takes about 30 GB. It goes on past a level that fails, and fails at the end if any level did.
 # level-signoff, or signoff at another level (make grade-signoff), takes one level.
-SIGNOFF_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1 rdi_compact
+SIGNOFF_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1 rdi_compact rdi_compact_eco2
 
 # Bad cases on the final layout
 SIGNOFF_CASES_rdi := scan-enable-case handoff-case released-def-case shift-crossing-hold-case
 SIGNOFF_CASES_rdi_1250 := released-def-case
-SIGNOFF_CASES_rdi_compact := spares-case
+SIGNOFF_CASES_rdi_compact := spares-case released-def-case
+SIGNOFF_CASES_rdi_compact_eco2 := spares-case-used
 
-level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL))
+level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL)) $(if $(METAL_ECO),eco-record spare-list)
 	signoff run $(SIGNOFF_CONFIG)
 	$(if $(or $(ECO_LEVEL),$(filter rdi_compact,$(LEVEL))),$(MAKE) LEVEL=$(LEVEL) ir-against-release)
 
@@ -542,7 +589,7 @@ level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL))
 RELEASED_IR_rdi := VDD=1.8136 VSS=1.3337
 RELEASED_IR_rdi_1250 := VDD=1.0637 VSS=0.84643
 RELEASED_IR_rdi_compact := VDD=12.7 VSS=9.3
-IR_UNIT := $(if $(filter rdi_compact,$(LEVEL)),mV,%)
+IR_UNIT := $(if $(filter rdi_compact%,$(LEVEL)),mV,%)
 IR_CASE_DIR := $(BUILD)/ir-case
 
 ir-against-release:
@@ -573,11 +620,13 @@ signoff: level-signoff
 endif
 
 # RELEASED LAYOUTS UNCHANGED
-# Level rdi must rebuild to release 1.0's final DEF and level rdi_1250 to release 1.1's, byte for
-# byte, although later levels share the repository with them and the ECO levels start from them. A
-# copy with one cell moved by one site must fail the check.
+# Level rdi must rebuild to release 1.0's final DEF, level rdi_1250 to release 1.1's and level
+# rdi_compact to release 1.3's, byte for byte, although later levels share the repository with
+# them and the ECO levels start from them. A copy with one cell moved by one site must fail the
+# check.
 RELEASED_DEF_SHA256_rdi := 255b377d806d51dec9e21f0ec635780f14e5b90bdc0ef644038074c923244137
 RELEASED_DEF_SHA256_rdi_1250 := 091328fcd5c42f06a2e9a5092bfacdd3287af2151e58e992591c82711bc7b393
+RELEASED_DEF_SHA256_rdi_compact := 2c9dbd4b6302309ac6088ec98c077d72363de7278554196dd78d9146f4b0e616
 RELEASED_DEF_SHA256 := $(RELEASED_DEF_SHA256_$(LEVEL))
 RELEASED_DEF_CASE_DIR := $(BUILD)/released-def-case
 
@@ -609,6 +658,8 @@ LEVEL_CHECKS := released-def same-pins shift-crossing-hold
 else ifeq ($(LEVEL),rdi_1250_eco1)
 LEVEL_CHECKS := same-pins shift-crossing-hold xprop
 else ifeq ($(LEVEL),rdi_compact)
+LEVEL_CHECKS := released-def shift-crossing-hold xprop spares-check
+else ifeq ($(LEVEL),rdi_compact_eco2)
 LEVEL_CHECKS := shift-crossing-hold xprop spares-check
 else
 LEVEL_CHECKS := same-pins xprop frame-number-unit
@@ -628,11 +679,14 @@ own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(
 # netlist and the early sign-off run on the placed design. Level rdi adds the four-state reset check
 # and the bad cases of cases, and the speed grade the pins of its committed abstract. The ECO levels'
 # layouts are made only by make signoff, so CI applies the patch and runs the four-state reset check
-# and the early sign-off run on the patched RTL's netlist, and level rdi_eco1 the unit bench of the
-# frame number with its bad case. Nothing in CI goes past placement: the read-back of the hand-off
+# and the early sign-off run on the patched RTL's netlist, level rdi_eco1 the unit bench of the
+# frame number with its bad case, and level rdi_compact_eco2 the bad cases of the abort-reporting
+# bench. Nothing in CI goes past placement: the read-back of the hand-off
 # views, the released DEFs and the bad cases on the final layout run in make signoff.
 ifeq ($(LEVEL),rdi)
 CI_TARGETS := place floorplan-check equiv early xprop cases
+else ifeq ($(LEVEL),rdi_compact_eco2)
+CI_TARGETS := xprop early abort-cases idle-case-survivors
 else ifeq ($(LEVEL),rdi_eco1)
 CI_TARGETS := xprop early frame-number-unit frame-number-case frame-wrap frame-wrap-case
 else ifeq ($(LEVEL),rdi_compact)
@@ -655,13 +709,13 @@ ci-flow: $(CI_TARGETS)
 # threads, more only while a layout stage runs at its pinned count. Parts start in the order of
 # CI_PARTS, rdi's flow first because the speed grade's waits for it. A failed part lets the others
 # finish, and ci fails at the end.
-CI_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1 rdi_compact
+CI_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1 rdi_compact rdi_compact_eco2
 CI_JOBS := 3
 CI_DIR := build/ci
 CI_PARTS := rdi.ci-flow rdi_compact.ci-flow $(addsuffix .check,$(CI_LEVELS)) \
   $(addsuffix .ci-flow,$(filter-out rdi rdi_compact,$(CI_LEVELS)))
 
-ci-prepare: eco-sources synth
+ci-prepare: eco-sources eco2-sources synth
 
 ci-part-%:
 	@start=$$(date +%s); verdict=passed; \
@@ -695,7 +749,7 @@ ci: level-ci
 endif
 
 # The sign-off command is held to THREADS jobs, since CI runs three levels at once.
-check: $(if $(PATCHED_SOURCES),eco-sources)
+check: $(if $(PATCHED_SOURCES),$(PATCHED_SRC)/applied)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 floorplan-check: $(PLACED)
@@ -789,6 +843,63 @@ $(STAMPS)/eco.sha256: $(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/config.tcl $(LEVEL
 
 $(ECO_DONE): $(STAMPS)/eco.sha256 | $(FINAL_DEF)
 	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(LAYOUT_THREADS) $(call layout,flow/eco.tcl,$(@D)/eco.log)
+	sha256sum $(FINAL_DEF) > $@
+else ifdef METAL_ECO
+# METAL-ONLY ECO
+# The change is mapped onto the base layout's spare cells (scripts/eco_abort_map.py), which writes
+# the pin moves and a record. The moves are made on the base layout's final DEF, the stubs of pins
+# that leave a net are cut, and the new branches are routed on M2 to M5 with every other wire held
+# (scripts/eco_metal.py with flow/eco_branches.tcl). The final stage reads the result and writes
+# the database, netlist and parasitics without touching a cell or a wire.
+BASE_DONE := $(BASE_BUILD)/flow/6_eco.done
+BASE_SPARE_LIST := handoff/$(BASE_LEVEL)/spare_cells.csv
+METAL_DIR := $(BUILD)/eco
+METAL_EDITS := $(METAL_DIR)/edits.json
+METAL_DEF := $(METAL_DIR)/metal.def
+
+$(BASE_DONE): FORCE
+	$(MAKE) LEVEL=$(BASE_LEVEL) eco
+
+$(STAMPS)/eco-map.sha256: $(BASE_DONE) $(BASE_SPARE_LIST) scripts/eco_abort_map.py FORCE
+	$(call stamp,$(BASE_LEVEL) $(CELL_LIBS))
+
+$(METAL_EDITS): $(STAMPS)/eco-map.sha256
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_abort_map.py --netlist $(BASE_BUILD)/flow/final.v --def $(BASE_BUILD)/flow/final.def \
+	  --spares $(BASE_SPARE_LIST) --libs '$(strip $(CELL_LIBS))' --out $@ --record $(METAL_DIR)/map.txt
+
+$(STAMPS)/metal.sha256: $(METAL_EDITS) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco_branches.tcl scripts/eco_metal.py tools/flow.mk FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
+
+$(METAL_DEF): $(STAMPS)/metal.sha256
+	mkdir -p $(@D)/reports
+	env $(LAYOUT_SETTINGS) METAL_ECO_BASE_DEF=$(CURDIR)/$(BASE_BUILD)/flow/final.def METAL_ECO_EDITS=$(CURDIR)/$(METAL_EDITS) \
+	  METAL_ECO_DIR=$(CURDIR)/$(METAL_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  $(PYTHON) scripts/eco_metal.py --base-def $(BASE_BUILD)/flow/final.def --edits $(METAL_EDITS) \
+	  --work $(METAL_DIR) --out $@
+
+$(STAMPS)/eco.sha256: $(METAL_DEF) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco_metal_final.tcl tools/flow.mk FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
+
+# The record of the ECO: the spares used with their functions, the pins moved and the nets whose
+# wiring changed, by layer. It is committed beside the hand-off views with the list of the spares
+# left, and the sign-off command's rebuilt check compares both with their built copies.
+METAL_RECORD := $(METAL_DIR)/eco_record.txt
+
+$(METAL_RECORD): $(ECO_DONE) scripts/eco_record.py
+	$(PYTHON) scripts/eco_record.py --edits $(METAL_EDITS) --map $(METAL_DIR)/map.txt \
+	  --start $(BASE_BUILD)/flow/final.def --final $(FINAL_DEF) --out $@
+
+eco-record: $(METAL_RECORD)
+
+eco-record-committed: $(METAL_RECORD)
+	mkdir -p $(HANDOFF_COMMITTED)
+	cp $(METAL_RECORD) $(HANDOFF_COMMITTED)/eco_record.txt
+
+$(ECO_DONE): $(STAMPS)/eco.sha256
+	cp $(METAL_DEF) $(FINAL_DEF)
+	env $(LAYOUT_SETTINGS) LAYOUT_THREADS=$(LAYOUT_THREADS) METAL_ECO_DEF=$(CURDIR)/$(FINAL_DEF) \
+	  $(call layout,flow/eco_metal_final.tcl,$(@D)/eco.log)
 	sha256sum $(FINAL_DEF) > $@
 else
 # FUNCTIONAL ECO

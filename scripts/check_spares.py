@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
+TIE_NET = re.compile(r"^spare_(\d+)_low$")
 OUT_OF_PLACE = 0.0005               # um, the rounding of the list
 SHOWN = 5                           # faults printed of each kind
 PHYSICAL = ("BLOCK", "CORE SPACER", "CORE WELLTAP")
@@ -166,7 +167,7 @@ def nearest(point, centres):
 
 
 # CHECKS
-def check_listed(spares, layout):
+def check_listed(spares, layout, used=()):
     faults = []
     listed = {name for name, *_ in spares}
     for name, cell, x, y, cluster in spares:
@@ -181,8 +182,27 @@ def check_listed(spares, layout):
         elif component[1] is None or max(abs(component[1] - x), abs(component[2] - y)) > OUT_OF_PLACE:
             faults.append(f"{name} stands at {component[1]}, {component[2]} in the DEF, {x}, {y} in the list")
     for name in sorted(layout["components"]):
-        if SPARE.match(name) and name not in listed:
+        if SPARE.match(name) and name not in listed and name not in used:
             faults.append(f"{name} is in the DEF but not in the list")
+    return faults
+
+
+def check_used(used, base, layout):
+    """A spare that a metal-only ECO used keeps its cell and place and has left its tie net."""
+    faults = []
+    for name, cell, x, y, cluster in base:
+        if name not in used:
+            continue
+        component = layout["components"].get(name)
+        if component is None or component[0] != cell:
+            faults.append(f"used spare {name} is {component[0] if component else 'missing'} in the DEF, {cell} in the base list")
+        elif component[1] is None or max(abs(component[1] - x), abs(component[2] - y)) > OUT_OF_PLACE:
+            faults.append(f"used spare {name} moved from {x}, {y} to {component[1]}, {component[2]}")
+    for net, (pins, use) in sorted(layout["nets"].items()):
+        if TIE_NET.match(net):
+            for name, pin in pins:
+                if name in used:
+                    faults.append(f"used spare {name} still has {pin} on its cluster's tie net {net}")
     return faults
 
 
@@ -250,12 +270,14 @@ def main():
                         help="um from a logic cell to a cluster's centre")
     parser.add_argument("--share", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),
                         help="band of the spares' share of the cells, in percent")
+    parser.add_argument("--base-list", help="the spare list of the layout that a metal-only ECO started from")
     args = parser.parse_args()
 
     try:
         macros = read_lefs(args.lefs.split())
         layout = read_def(args.def_path)
         spares = read_list(args.list)
+        base = read_list(args.base_list) if args.base_list else []
         centres = cluster_centres(spares, macros)
         cells = logic_cells(layout, macros)
         if not cells:
@@ -266,7 +288,11 @@ def main():
         return 1
 
     listed = f"{len(spares)} spares in {len(centres)} clusters, each in the DEF with its cell and place"
-    results = [report("listed", check_listed(spares, layout), listed)]
+    used = {name for name, *_ in base} - {name for name, *_ in spares}
+    results = [report("listed", check_listed(spares, layout, used), listed)]
+    if args.base_list:
+        results.append(report("used", check_used(used, base, layout),
+                              f"{len(used)} spares used by the ECO, each in its place and off its tie net"))
     passed = {
         "tied": "every input of a spare is on a tie cell of its own cluster",
         "open": "every output of a spare but its cluster's tie is open",

@@ -7,6 +7,9 @@
 # add-flop lists a functional flip-flop of the netlist as a spare, so the scan check must find it
 # not tied off:
 #   make scan-case-spare
+# drop-spare leaves out the first listed spare that is not a tie cell, as if a metal-only ECO had
+# used it, so the check of used spares must find it still tied:
+#   make LEVEL=rdi_compact_eco2 spares-case-used
 
 import argparse
 import math
@@ -47,9 +50,18 @@ def add_flop(args, lines):
     sys.exit(f"{args.netlist}: no functional flip-flop")
 
 
+def drop_spare(args, lines):
+    for index, line in enumerate(lines):
+        fields = line.split(",")
+        if SPARE.match(fields[0]) and not fields[1].startswith("TIE"):
+            print(f"dropped {fields[0]} ({fields[1]}) from the list")
+            return lines[:index] + lines[index + 1:]
+    sys.exit(f"{args.list}: no spare gate listed")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--edit", choices=["drop-cluster", "add-flop"], required=True)
+    parser.add_argument("--edit", choices=["drop-cluster", "add-flop", "drop-spare"], required=True)
     parser.add_argument("--def", dest="def_path", help="DEF of the listed spares (drop-cluster)")
     parser.add_argument("--lefs", help="cell and macro LEF files, space separated (drop-cluster)")
     parser.add_argument("--max-distance", type=float, help="um, as the spread check takes it (drop-cluster)")
@@ -60,7 +72,8 @@ def main():
 
     lines = Path(args.list).read_text().splitlines()
     try:
-        edited = drop_cluster(args, lines) if args.edit == "drop-cluster" else add_flop(args, lines)
+        edits = {"drop-cluster": drop_cluster, "add-flop": add_flop, "drop-spare": drop_spare}
+        edited = edits[args.edit](args, lines)
     except SpareError as error:
         sys.exit(str(error))
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)

@@ -4,7 +4,7 @@
 # its cell, inputs tied within its cluster, outputs open, none on a clock net or scan chain, every
 # logic cell near a cluster, and the spares' share of the cells. The scan trace leaves out the
 # listed flops (SPARE_LIST_COMMITTED in the Makefile).
-.PHONY: spare-list spare-list-committed spares-check spares-case scan-case-spare
+.PHONY: spare-list spare-list-committed spares-check spares-case spares-case-used scan-case-spare
 
 SPARE_DIR := $(BUILD)/spares
 SPARE_LIST := $(SPARE_DIR)/spare_cells.csv
@@ -12,11 +12,13 @@ SPARE_DEF ?= $(FINAL_DEF)
 # Every logic cell within 20 um of the centre of a cluster, and spares 0.5 to 2 % of the cells.
 SPARE_MAX_DISTANCE := 20
 SPARE_SHARE := 0.5 2.0
+# After a metal-only ECO the list holds the spares left, and the check also holds the used ones,
+# those of the base layout's list that are no longer listed, to their places and off their ties.
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --def $(SPARE_DEF) --lefs '$(strip $(UNIT_LEFS))' \
-  --max-distance $(SPARE_MAX_DISTANCE) --share $(SPARE_SHARE)
+  --max-distance $(SPARE_MAX_DISTANCE) --share $(SPARE_SHARE) $(if $(METAL_ECO),--base-list $(BASE_SPARE_LIST))
 
 spare-list: $(ECO_DONE)
-	$(PYTHON) scripts/spare_list.py --def $(FINAL_DEF) --out $(SPARE_LIST)
+	$(PYTHON) scripts/spare_list.py --def $(FINAL_DEF) --out $(SPARE_LIST) $(if $(METAL_ECO),--used $(METAL_EDITS))
 
 spare-list-committed: spare-list
 	mkdir -p $(dir $(SPARE_LIST_COMMITTED))
@@ -37,6 +39,17 @@ spares-case: $(ECO_DONE)
 	grep -q '^FAIL distance: worst [0-9.]* um at .*, limit $(SPARE_MAX_DISTANCE) um, [1-9][0-9]* of [0-9]* logic cells beyond it$$' \
 	  $(SPARE_CASE_DIR)/check.log
 	grep -q '^SPARES FAIL$$' $(SPARE_CASE_DIR)/check.log
+
+# After a metal-only ECO, a list without one spare that the ECO did not use must fail the check of
+# the used spares.
+spares-case-used: $(ECO_DONE)
+	rm -rf $(SPARE_CASE_DIR)/used
+	mkdir -p $(SPARE_CASE_DIR)/used
+	$(PYTHON) tests/cases/spare_list_edits.py --edit drop-spare $(SPARE_LIST_COMMITTED) $(SPARE_CASE_DIR)/used/spare_cells.csv
+	! $(SPARE_CHECK) --list $(SPARE_CASE_DIR)/used/spare_cells.csv > $(SPARE_CASE_DIR)/used/check.log 2>&1
+	grep -q '^FAIL used: used spare spare_[0-9]*_[0-9]* still has [A-Z0-9]* on its cluster.s tie net spare_[0-9]*_low$$' \
+	  $(SPARE_CASE_DIR)/used/check.log
+	grep -q '^SPARES FAIL$$' $(SPARE_CASE_DIR)/used/check.log
 
 # With the spare list given, the scan trace must still find a functional flop taken off its chain,
 # and must refuse a list that names a functional flop as a spare.
