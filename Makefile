@@ -148,7 +148,7 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: trial floorplan-case compact grade eco1 grade-eco1 eco-sources eco2-sources eco-record eco-record-committed level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: trial floorplan-case compact grade eco1 grade-eco1 eco-sources eco2-sources eco-record eco-record-committed level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case drc-windows-eco-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 # Level rdi's make also builds the speed grade and both ECO levels.
 ifeq ($(LEVEL),rdi)
@@ -419,6 +419,14 @@ drc-windows:
 	$(PYTHON) scripts/drc_windows.py $(DRC_GRID) $(if $(ECO_LEVEL),--$(if $(METAL_ECO),eco-nets,eco) $(BASE_BUILD)/flow/final.def $(FINAL_DEF)) \
 	  $(wildcard build/signoff/$(LEVEL)) $(sort $(wildcard $(DRC_SEED_DIR)/$(LEVEL)-[0-9]*/))
 
+# At a metal-only ECO, a final layout compared with itself has no changed net and must fail.
+drc-windows-eco-case: $(ECO_DONE)
+	rm -rf $(DRC_WINDOWS_CASE_DIR)/eco
+	mkdir -p $(DRC_WINDOWS_CASE_DIR)/eco/run/drc
+	! $(PYTHON) scripts/drc_windows.py $(DRC_GRID) --eco-nets $(FINAL_DEF) $(FINAL_DEF) $(DRC_WINDOWS_CASE_DIR)/eco/run \
+	  > $(DRC_WINDOWS_CASE_DIR)/eco/check.log 2>&1
+	grep -q '^FAIL no net changed since the start layout$$' $(DRC_WINDOWS_CASE_DIR)/eco/check.log
+
 drc-windows-case:
 	rm -rf $(DRC_WINDOWS_CASE_DIR)
 	mkdir -p $(DRC_WINDOWS_CASE_DIR)/run/drc
@@ -574,7 +582,7 @@ SIGNOFF_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1 rdi_compact rdi_compact_ec
 SIGNOFF_CASES_rdi := scan-enable-case handoff-case released-def-case shift-crossing-hold-case
 SIGNOFF_CASES_rdi_1250 := released-def-case
 SIGNOFF_CASES_rdi_compact := spares-case released-def-case
-SIGNOFF_CASES_rdi_compact_eco2 := spares-case-used
+SIGNOFF_CASES_rdi_compact_eco2 := spares-case-used drc-windows-eco-case
 
 level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL)) $(if $(METAL_ECO),eco-record spare-list)
 	signoff run $(SIGNOFF_CONFIG)

@@ -73,6 +73,46 @@ def eco_windows(start, final, die_width, die_height):
     return windows
 
 
+def nets(path):
+    """Text of each net's entry in the NETS section of a DEF, and the DEF's units."""
+    entries = {}
+    units = None
+    inside = False
+    name = None
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("NETS"):
+            inside = True
+        elif line.startswith("END NETS"):
+            break
+        elif inside:
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                name = match.group(1)
+                entries[name] = []
+            if name:
+                entries[name].append(line)
+    if units is None or not entries:
+        raise ValueError(f"{path}: no units or no nets")
+    return {name: "".join(lines) for name, lines in entries.items()}, units
+
+
+def net_windows(start, final, die_width, die_height):
+    """Windows that hold a wire or via of a net whose entry differs between the two layouts."""
+    before, units = nets(start)
+    after, _ = nets(final)
+    windows = {}
+    for name in sorted(set(before) | set(after)):
+        if before.get(name) == after.get(name):
+            continue
+        for text in (before.get(name, ""), after.get(name, "")):
+            for x, y in re.findall(r"\( (-?\d+) (-?\d+)", text):
+                window = (int(int(x) / units // (die_width / COLUMNS)), int(int(y) / units // (die_height / ROWS)))
+                windows.setdefault(window, set()).add(name)
+    return windows
+
+
 def drc_verdict(run):
     try:
         with open(os.path.join(run, "report.json")) as stream:
@@ -94,6 +134,8 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, default=[216.0, 110.16], metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--eco", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
                         help="also require every window that holds a cell added since START_DEF")
+    parser.add_argument("--eco-nets", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
+                        help="also require every window that holds a net changed since START_DEF")
     parser.add_argument("--grid", nargs=2, type=int, default=[COLUMNS, ROWS], metavar=("COLUMNS", "ROWS"),
                         help="windows of the deck across and up the die")
     parser.add_argument("runs", nargs="+", help="output folders of signoff run --only drc")
@@ -154,6 +196,26 @@ def main():
         print(f"ECO WINDOWS: {len(windows) - len(unchecked)} of {len(windows)} checked")
         if unchecked:
             print(f"FAIL windows with ECO cells that no run checked: {' '.join(f'{c},{r}' for c, r in unchecked)}")
+            failed = True
+    # ECO NETS
+    # A metal-only ECO adds no cell, so its windows are those that its changed nets cross.
+    if args.eco_nets:
+        try:
+            windows = net_windows(*args.eco_nets, die_width, die_height)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            windows = {}
+            failed = True
+        if not windows:
+            print("FAIL no net changed since the start layout")
+            failed = True
+        unchecked = sorted(window for window in windows if window not in covered)
+        for window in sorted(windows):
+            where = covered.get(window, "no run")
+            print(f"ECO window {window[0]},{window[1]}: {len(windows[window])} changed nets, checked by {where}")
+        print(f"ECO WINDOWS: {len(windows) - len(unchecked)} of {len(windows)} checked")
+        if unchecked:
+            print(f"FAIL windows with changed nets that no run checked: {' '.join(f'{c},{r}' for c, r in unchecked)}")
             failed = True
     if failed:
         print("DRC WINDOWS FAIL")
