@@ -35,6 +35,9 @@ LAYOUT_VERSION = $(shell laypnr --version)
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
 
+# The router of a metal-only ECO's branches, which scripts/eco_metal.py runs in its scratch sessions.
+METAL_ECO_ROUTER = laypnr
+
 # $(call layout_session,SCRIPT,LOG)
 # A session that only reads a finished layout, such as a timing report, at the shared thread count.
 layout_session = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
