@@ -148,7 +148,7 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: trial floorplan-case compact grade eco1 grade-eco1 eco-sources eco2-sources eco-record eco-record-committed level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case drc-windows-eco-case same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: trial floorplan-case compact grade eco1 grade-eco1 eco-sources eco2-sources eco-record eco-record-committed level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case drc-windows-eco-case metal-eco-cases same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 # Level rdi's make also builds the speed grade and both ECO levels.
 ifeq ($(LEVEL),rdi)
@@ -419,6 +419,13 @@ drc-windows:
 	$(PYTHON) scripts/drc_windows.py $(DRC_GRID) $(if $(ECO_LEVEL),--$(if $(METAL_ECO),eco-nets,eco) $(BASE_BUILD)/flow/final.def $(FINAL_DEF)) \
 	  $(wildcard build/signoff/$(LEVEL)) $(sort $(wildcard $(DRC_SEED_DIR)/$(LEVEL)-[0-9]*/))
 
+# Each check of the metal-only ECO (only the edited nets differ, nothing from V5 up changed, no new
+# DRC violation, every edited net connected) must fail on a damaged copy of the ECO's result.
+metal-eco-cases: $(ECO_DONE)
+	$(PYTHON) scripts/eco_metal.py bad-cases --threads $(THREADS) --base-def $(BASE_BUILD)/flow/final.def --edits $(METAL_EDITS) \
+	  --work $(METAL_DIR) > $(METAL_DIR)/bad_cases.log 2>&1 || { tail -5 $(METAL_DIR)/bad_cases.log; false; }
+	grep -qx '4 passed, 0 failed' $(METAL_DIR)/bad_cases.log
+
 # At a metal-only ECO, a final layout compared with itself has no changed net and must fail.
 drc-windows-eco-case: $(ECO_DONE)
 	rm -rf $(DRC_WINDOWS_CASE_DIR)/eco
@@ -582,7 +589,7 @@ SIGNOFF_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1 rdi_compact rdi_compact_ec
 SIGNOFF_CASES_rdi := scan-enable-case handoff-case released-def-case shift-crossing-hold-case
 SIGNOFF_CASES_rdi_1250 := released-def-case
 SIGNOFF_CASES_rdi_compact := spares-case released-def-case
-SIGNOFF_CASES_rdi_compact_eco2 := spares-case-used drc-windows-eco-case
+SIGNOFF_CASES_rdi_compact_eco2 := spares-case-used drc-windows-eco-case metal-eco-cases
 
 level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL)) $(if $(METAL_ECO),eco-record spare-list)
 	signoff run $(SIGNOFF_CONFIG)
@@ -876,15 +883,19 @@ $(METAL_EDITS): $(STAMPS)/eco-map.sha256
 	$(PYTHON) scripts/eco_abort_map.py --netlist $(BASE_BUILD)/flow/final.v --def $(BASE_BUILD)/flow/final.def \
 	  --spares $(BASE_SPARE_LIST) --libs '$(strip $(CELL_LIBS))' --out $@ --record $(METAL_DIR)/map.txt
 
-$(STAMPS)/metal.sha256: $(METAL_EDITS) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco_branches.tcl scripts/eco_metal.py tools/flow.mk FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))
+# The branches are routed in up to METAL_ECO_TRIES runs: the DRC check of the spliced DEF (the open
+# router's drt::check_drc) must find nothing that the base layout lacks, and each new violation is
+# blocked in the scratch design for the next run.
+METAL_ECO_TRIES := 6
+
+$(STAMPS)/metal.sha256: $(METAL_EDITS) $(BASE_DONE) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco_branches.tcl flow/eco_drc.tcl scripts/eco_metal.py tools/flow.mk FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS) $(METAL_ECO_ROUTER) $(METAL_ECO_TRIES))
 
 $(METAL_DEF): $(STAMPS)/metal.sha256
 	mkdir -p $(@D)/reports
-	env $(LAYOUT_SETTINGS) METAL_ECO_BASE_DEF=$(CURDIR)/$(BASE_BUILD)/flow/final.def METAL_ECO_EDITS=$(CURDIR)/$(METAL_EDITS) \
-	  METAL_ECO_DIR=$(CURDIR)/$(METAL_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	  $(PYTHON) scripts/eco_metal.py --base-def $(BASE_BUILD)/flow/final.def --edits $(METAL_EDITS) \
-	  --work $(METAL_DIR) --out $@
+	env $(LAYOUT_SETTINGS) $(PYTHON) scripts/eco_metal.py --tool $(METAL_ECO_ROUTER) --threads $(LAYOUT_THREADS) \
+	  --tries $(METAL_ECO_TRIES) --base-def $(BASE_BUILD)/flow/final.def --edits $(METAL_EDITS) --work $(METAL_DIR) --out $@ \
+	  2>&1 | tee $(METAL_DIR)/metal.log
 
 $(STAMPS)/eco.sha256: $(METAL_DEF) flow/config.tcl $(LEVEL_FLOW_CONFIG) flow/eco_metal_final.tcl tools/flow.mk FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_SETTINGS))

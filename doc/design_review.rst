@@ -362,7 +362,7 @@ F7).
        point of its wiring, and only the stub of a pin that leaves is cut, never above V4. The
        branches are routed with every other wire held and spliced into the DEF. The touched nets are
        listed with their layers in the plan before the first ECO run, and the target on nets routed
-       again (22) comes from that list.
+       again (23) comes from that list.
      - the whole sign-off run of ``rdi_compact_eco2``: [frozen] with V5 to V9 and M6 to M9 under
        ``layers``, and the goal ``nets_rerouted``
    * - P2

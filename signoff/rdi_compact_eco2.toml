@@ -101,7 +101,7 @@ layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 # ECO FIGURES
 # Derived from the mapping onto the spare cells in the plan, section "Metal-only ECO 2": no cell is
 # added, removed, moved or resized, and the nets routed again are the 15 existing nets that gain or
-# lose a pin (five of them the spare clusters' tie nets) and the 7 new nets of the spares' outputs.
+# lose a pin (five of them the spare clusters' tie nets) and the 8 new nets of the spares' outputs.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -120,7 +120,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 23
 
 # STRUCTURE
 [[allow]]
