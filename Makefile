@@ -364,9 +364,15 @@ unit-picture: $(UNIT_DEF) $(UNIT_LAYOUT_NETLIST)
 
 # The ECO level's final layout with the cells that the ECO added, the port buffers that it took over
 # and the DRC windows that hold the new cells.
+ifdef METAL_ECO
+eco-picture: $(FINAL_DEF)
+	$(PYTHON) scripts/eco_metal_picture.py --start $(BASE_BUILD)/flow/final.def --final $(FINAL_DEF) \
+	  --edits $(METAL_EDITS) --lefs '$(strip $(UNIT_LEFS))' --image runs/eco_$(LEVEL).png
+else
 eco-picture: $(FINAL_DEF)
 	$(PYTHON) scripts/eco_picture.py --start $(BASE_BUILD)/flow/final.def --final $(FINAL_DEF) \
 	  --patch $(ECO_PATCH_TCL) --lefs '$(strip $(UNIT_LEFS))' --image runs/eco_$(LEVEL).png
+endif
 
 # The unit table must fail on a cell without a Liberty area, on an instance named twice, which
 # leaves the totals short, and on pins connected by position.
@@ -534,8 +540,9 @@ handoff-case: $(HANDOFF_BLOCK_TIMING)
 # SAME PINS
 # The grade must drop into the SoC floorplan made for the released block: its committed abstract
 # has the die, the pins and each pin's direction, use, layer and shapes of handoff/rdi.lef, the M9
-# supply straps included. A copy of that abstract with det_tvalid one M4 track up must fail.
-SAME_PINS_REFERENCE := handoff/rdi.lef
+# supply straps included. A metal-only ECO's abstract is held to its base level's in the same way.
+# A copy of that abstract with det_tvalid one M4 track up must fail.
+SAME_PINS_REFERENCE := $(if $(METAL_ECO),handoff/$(BASE_LEVEL)/rdi.lef,handoff/rdi.lef)
 SAME_PINS_CASE_DIR := $(BUILD)/same-pins-case
 
 same-pins:
@@ -675,7 +682,7 @@ LEVEL_CHECKS := same-pins shift-crossing-hold xprop
 else ifeq ($(LEVEL),rdi_compact)
 LEVEL_CHECKS := released-def shift-crossing-hold xprop spares-check
 else ifeq ($(LEVEL),rdi_compact_eco2)
-LEVEL_CHECKS := shift-crossing-hold xprop spares-check
+LEVEL_CHECKS := same-pins shift-crossing-hold xprop spares-check
 else
 LEVEL_CHECKS := same-pins xprop frame-number-unit
 endif

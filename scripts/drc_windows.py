@@ -99,15 +99,18 @@ def nets(path):
 
 
 def net_windows(start, final, die_width, die_height):
-    """Windows that hold a wire or via of a net whose entry differs between the two layouts."""
+    """Windows that hold a wiring item (segment, via or patch) that one layout has and the other
+    lacks, with the nets of those items."""
     before, units = nets(start)
     after, _ = nets(final)
     windows = {}
     for name in sorted(set(before) | set(after)):
         if before.get(name) == after.get(name):
             continue
-        for text in (before.get(name, ""), after.get(name, "")):
-            for x, y in re.findall(r"\( (-?\d+) (-?\d+)", text):
+        old = {" ".join(item.replace(";", " ").split()) for item in re.split(r"\+ ROUTED|NEW", before.get(name, ""))[1:]}
+        new = {" ".join(item.replace(";", " ").split()) for item in re.split(r"\+ ROUTED|NEW", after.get(name, ""))[1:]}
+        for item in (old ^ new) or {after.get(name, "")}:
+            for x, y in re.findall(r"\( (-?\d+) (-?\d+)", item):
                 window = (int(int(x) / units // (die_width / COLUMNS)), int(int(y) / units // (die_height / ROWS)))
                 windows.setdefault(window, set()).add(name)
     return windows

@@ -1486,6 +1486,15 @@ def bad_cases(before, after, moves, new_nets, plan):
                 break
         if "(b)" in cases:
             break
+    # Where no cut kept a landing under a V5 via, the first held via of an edited net goes alone.
+    for name in sorted(expected & set(before.net_ranges)):
+        if "(b)" in cases:
+            break
+        second = after.net(name).items
+        vias = [item for item in second if item[0] == "via" and is_held(item, library)]
+        if vias:
+            cases["(b)"] = (name, [item for item in second if item != vias[0]],
+                            f"V5 or higher via {format_item(vias[0], library)} of {name} cut")
 
     region = plan["region"]
     for name in plan["route_nets"]:
