@@ -1126,7 +1126,11 @@ def apply_edits(design, moves, new_nets):
             del branches[name]
             new_nets = list(new_nets) + [name]
     route_nets = list(new_nets) + [name for name in branches if name not in new_nets]
-    return {"route_nets": route_nets, "branches": dict(branches), "cuts": cuts, "access": access}
+    new_pins = defaultdict(list)
+    for move in moves:
+        new_pins[move["to"]].append((move["inst"], move["pin"]))
+    return {"route_nets": route_nets, "branches": dict(branches), "cuts": cuts, "access": access,
+            "new_pins": dict(new_pins)}
 
 
 def length_by_layer(items):
@@ -1160,9 +1164,101 @@ def splice(design, routed, plan):
         if held:
             raise EcoError(f"net {routed_name} has wiring above M5: {format_item(held[0], library)}")
         net = design.net(name)
+        if name in plan["branches"]:
+            net.items, items = join_branch(net.items, items, library)
+        # The router made all the wiring of a new net, and the branch alone of an existing one.
+        pins = plan["new_pins"].get(name, []) if name in plan["branches"] else net.connections
+        items = items + pin_vias(design, net, items, pins)
         net.items = net.items + items
         net.lines = None
         added[name] = items
+    return added
+
+
+def via_metals(item, library):
+    return sorted({layer for layer, _ in library.vias[item[1]] if layer.startswith("M")})
+
+
+def on_segment(segment, layer, x, y, strict):
+    """Whether a point lies on a segment's centre line, inside it when strict."""
+    _, own, x1, y1, x2, y2, _, _ = segment
+    if own != layer:
+        return False
+    if x1 == x2 == x and y1 <= y <= y2:
+        return y1 < y < y2 if strict else True
+    if y1 == y2 == y and x1 <= x <= x2:
+        return x1 < x < x2 if strict else True
+    return False
+
+
+def join_branch(existing, branch, library):
+    """Joins a branch to its net's wiring at segment ends, as the extraction reads a DEF: paths
+    connect where one ends on another's point, not where they merely overlap. Branch segments that
+    run along the net's own wires are dropped, and a net segment on M2 to M5 is split where the
+    branch lands inside it. Held wires from V5 up are never split."""
+    segments = [item for item in existing if item[0] == "seg"]
+    kept = [item for item in branch if not (item[0] == "seg" and any(
+        on_segment(segment, item[1], item[2], item[3], False) and on_segment(segment, item[1], item[4], item[5], False)
+        for segment in segments))]
+    points = set()
+    for item in kept:
+        if item[0] == "seg":
+            points |= {(item[1], item[2], item[3]), (item[1], item[4], item[5])}
+        elif item[0] == "via":
+            points |= {(layer, item[2], item[3]) for layer in via_metals(item, library)}
+    joined = []
+    for item in existing:
+        if item[0] != "seg" or is_held(item, library):
+            joined.append(item)
+            continue
+        cuts = sorted({(x, y) for layer, x, y in points if on_segment(item, layer, x, y, True)})
+        if not cuts:
+            joined.append(item)
+            continue
+        _, layer, x1, y1, x2, y2, ext1, ext2 = item
+        corners = [(x1, y1)] + cuts + [(x2, y2)]
+        for index in range(len(corners) - 1):
+            joined.append(make_segment(layer, corners[index], corners[index + 1],
+                                       ext1 if index == 0 else None,
+                                       ext2 if index == len(corners) - 2 else None))
+    return joined, kept
+
+
+def pin_vias(design, net, items, pins):
+    """VIA12s that the router left out. Where a branch ends on a pin's M2 shape, the router counts it
+    connected through the cell's own V1, but the extraction of the spliced DEF then finds the pin
+    open. A VIA12 on the pin's V1 shape nearest the branch gives the M1 contact that the router
+    makes everywhere else."""
+    library = design.library
+    wiring = net.items + items
+    points = [(item[2], item[3]) for item in wiring if item[0] == "seg" and item[1] == "M2"]
+    points += [(item[4], item[5]) for item in wiring if item[0] == "seg" and item[1] == "M2"]
+    points += [(item[2], item[3]) for item in wiring if item[0] == "via" and "M2" in via_metals(item, library)]
+    added = []
+    for component, pin in pins:
+        if component == "PIN":
+            continue
+        shapes = design.pin_shapes(component, pin)
+        metal1 = [rect for layer, rect in shapes if layer == "M1"]
+        cuts = [rect for layer, rect in shapes if layer == "V1"]
+        landed = any(item[0] == "via" and item[1].startswith("VIA12")
+                     and any(rect[0] <= item[2] <= rect[2] and rect[1] <= item[3] <= rect[3] for rect in metal1)
+                     for item in wiring)
+        if landed or not cuts or not points:
+            continue
+        metal2 = [rect for layer, rect in shapes if layer == "M2"]
+        landings = [(px, py) for px, py in points
+                    if any(rect[0] <= px <= rect[2] and rect[1] <= py <= rect[3] for rect in metal2)]
+        if not landings:
+            continue
+        centres = [((rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2) for rect in cuts]
+        x, y = min(centres, key=lambda centre: min(abs(centre[0] - px) + abs(centre[1] - py) for px, py in landings))
+        print(f"Pin {component}/{pin} of {net.name} reached on M2 only: VIA12 added at ({x}, {y})")
+        added.append(("via", "VIA12", x, y))
+        # The via and the branch's landing are joined on the pin's own M2 shape.
+        landing = min(landings, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+        if landing[0] != x:
+            added.append(make_segment("M2", (min(x, landing[0]), y), (max(x, landing[0]), y), None, None))
     return added
 
 
@@ -1325,7 +1421,7 @@ def patch(def_file, edits, library, out, scratch, plan_path, window, margin):
         print(f"Target {name} of {net}: {len(shapes)} shapes on " + " ".join(sorted({l for l, _ in shapes})))
     with open(plan_path, "w") as stream:
         json.dump({"route_nets": plan["route_nets"], "branches": sorted(plan["branches"]),
-                   "region": region}, stream, indent=1)
+                   "new_pins": plan["new_pins"], "region": region}, stream, indent=1)
 
 
 def command_patch(arguments):
