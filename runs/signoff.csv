@@ -63,6 +63,22 @@ rdi_compact,setup_slack_ns,0.034265
 rdi_compact,synth_cells,34364
 rdi_compact,timed_endpoints,34336
 rdi_compact,wire_length_um,276013
+rdi_compact_eco2,bench_frame_cycles,24736
+rdi_compact_eco2,bench_process_end_ns,25694.3
+rdi_compact_eco2,bench_process_start_ns,3728.71
+rdi_compact_eco2,cell_area_um2,6045.47
+rdi_compact_eco2,core_area_um2,17598.6
+rdi_compact_eco2,die_area_um2,18811.7
+rdi_compact_eco2,excepted_endpoints,252
+rdi_compact_eco2,exceptions,9
+rdi_compact_eco2,hold_slack_ns,0.008807
+rdi_compact_eco2,max_delays_ns,0.889
+rdi_compact_eco2,period_ns,0.88889
+rdi_compact_eco2,power_mw,57.477
+rdi_compact_eco2,setup_slack_ns,0.034265
+rdi_compact_eco2,synth_cells,34308
+rdi_compact_eco2,timed_endpoints,34343
+rdi_compact_eco2,wire_length_um,276253
 rdi_eco1,bench_frame_cycles,24736
 rdi_eco1,bench_process_end_ns,25694.3
 rdi_eco1,bench_process_start_ns,3728.71
