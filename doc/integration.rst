@@ -744,3 +744,79 @@ What differs from release 1.2
 - Port buffers are placed by the placer as in release 1.0, not at the pins as in the speed grade.
 - The spare cells and their list are new.
 - The frame time, the registers and every port budget are those of release 1.2.
+
+Release 1.4: abort reporting
+----------------------------
+
+Release 1.4, level ``rdi_compact_eco2``, is a metal-only ECO on release 1.3's layout. Its views
+stand in handoff/rdi_compact_eco2/ with the five names of the other levels, the list of the spare
+cells left (spare_cells.csv) and the generated record of the ECO (eco_record.txt: each spare used
+with its cluster and function, each pin moved from one net to another, and each net routed again
+with its wiring removed and added by layer).
+
+What the SoC and its software see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``FORMAT_ERROR`` (``EVENTS`` bit 4) is raised by a malformed chirp alone. An abort that ends a
+  capture raises ``ABORTED`` (bit 5), sets the frame's error flag and ``FLUSH`` as before, and no
+  longer raises ``FORMAT_ERROR``. A driver may therefore restart the range FFT's stream on
+  ``FORMAT_ERROR`` alone, and take ``ABORTED`` as the result of its own abort.
+- Bit 49 of every detection beat is the frame's abort flag. A frame that was aborted carries bit 48
+  and bit 49, one with a bad chirp bit 48 alone, and one with both causes both bits. All 128 beats
+  of a frame carry the same value.
+- ``ID`` reads version 0x03 (0x5244_0603 with six lanes).
+- Ports, register map, handshakes, latency, throughput and every budget are those of release 1.3.
+
+Masks
+~~~~~
+
+The die, the pins, the cells, the fill and every wire and via from V5 up are release 1.3's, as the
+sign-off command's [frozen] check holds them (runs/r22_eco2_signoff.rst). New masks are needed for
+M1 to M5 and V1 to V4: the ECO adds wires on M2 to M5 with their vias, and its VIA12s bring their
+M1 enclosures. The LEF abstract has release 1.3's die, pins and M9 straps (``make
+compact-eco2-same-pins``); the file lists the supply pins first. The SoC keeps release 1.3's
+floorplan and bumps.
+
+Timing arcs
+~~~~~~~~~~~
+
+``det_tdata[49]`` was a constant. It now leaves the flag register, a spare SDFHx1 on the frame
+control's clock leaf, through two spare buffers and its old port buffer, so the timing views carry
+new clock-to-output arcs from ``core_clk`` to ``det_tdata[49]`` under the ``det_`` budget of
+355 ps. With about 120 um of wire to the port buffer at the east edge it is the latest stream
+output: 206.5 ps of setup slack at SS in the views (release 1.3's stream outputs: 282.35 ps).
+Bits 55:50 stay constant at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (runs/r22_eco2_signoff.rst)
+     - ``rdi_compact_eco2``
+     - Release 1.3
+   * - Stream outputs in the views, worst setup at SS and hold at FF
+     - 206.50 ps (``det_tdata[49]``), 19.32 ps
+     - 282.35 ps, 19.32 ps
+   * - Port registers of ``core_clk``, farthest from the mean at SS, func and shift
+     - +9.1 ps, +14.7 ps (186 registers, the flag among them)
+     - +9.1 ps, +14.7 ps
+   * - Shift-mode hold between the clocks at FF, core to fabric and back
+     - +54.1 ps, +63.6 ps
+     - +54.1 ps, +63.6 ps
+   * - Block's IR drop, VDD and VSS (estimate)
+     - 7.54 mV, 6.04 mV
+     - 7.54 mV, 6.04 mV
+
+Scan
+~~~~
+
+The flag register is a scan flip-flop in a core chain, between ``u_frame.hyp_count[5]`` and
+``u_frame.hyp_count[4]``, so seven core chains of 859 flip-flops and the fabric chain of 493 hold
+all 6,506. The 35 spare flip-flops left stay tied and on no chain.
+
+Spare cells left
+~~~~~~~~~~~~~~~~
+
+The ECO used 8 of the 432 spares: a BUFx2 in cluster 1 for the event, the SDFHx1, an INVx1, an
+AND2x2 and an OR2x2 of cluster 3 for the flag, BUFx2s in clusters 18 and 20 as its repeaters, and
+an AND2x2 in cluster 2 for ``ID``. 424 spares stay in all 36 clusters, 1.04% of the cells, with
+every logic cell within 14.2 um of a cluster, for a later fix. Cluster 3 has no flip-flop left.

@@ -557,11 +557,57 @@ Release 1.3 also closes three findings on release 1.2 (doc/design_review.rst, ro
 README is short, CI stops at placement and runs the levels side by side, and a long run of the
 patched top at its ports counts 260 frames through the wrap of ``FRAME`` (``make frame-wrap``).
 
+Release 1.4, level ``rdi_compact_eco2``
+---------------------------------------
+
+Release 1.4 separates an abort from a format error. An abort no longer raises ``FORMAT_ERROR``, bit
+49 of every detection beat is the frame's abort flag, and ``ID`` reads version 0x03
+(doc/interface.rst). The change is a second patch on top of the frame-number patch
+(eco/abort_report.patch) and a metal-only ECO on release 1.3's layout with its spare cells: the
+plan's section "Metal-only ECO 2" maps it onto 8 spares and 23 nets, and the integration notes say
+what the SoC sees and which masks change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``rdi_compact_eco2`` (runs/r22_eco2_signoff.rst)
+   * - Sign-off command
+     - SIGNOFF PASS
+     - SIGNOFF PASS in the working build at the commit of r22; the clean-checkout release run and
+       ``--release`` were not run
+   * - Cells added, removed, moved, resized; nets routed again
+     - 0, 0, 0, 0; at most 23
+     - 0, 0, 0, 0; 23
+   * - [frozen]: base layers, V5 to V9 and M6 to M9, ports, pins, pin order, outline
+     - unchanged
+     - unchanged
+   * - Setup at SS, hold at FF
+     - not negative
+     - +34.3 ps, +8.8 ps
+   * - IR drop, VDD and VSS (estimate)
+     - at most 12.7 and 9.3 mV
+     - 7.54 and 6.04 mV
+   * - Shift-mode hold between the clocks at FF
+     - at least 31 ps each way
+     - +54.1 ps, +63.6 ps
+   * - Clock tree at SS
+     - insertion under 300 ps, port registers within 30 ps
+     - 228.0 to 250.6 ps, +9.1 ps
+   * - Spare cells left
+     - about 1%, every logic cell near a cluster
+     - 424 in 36 clusters, 1.04%, within 14.2 um
+
+Release 1.4 also closes two findings on release 1.3 (doc/design_review.rst, rows F6 and F7): the
+mutant survivors are listed with their benches, and ``rdi_compact``'s final DEF is held to release
+1.3's.
+
 Rebuilding a release
 --------------------
 
-``make`` rebuilds every result of the five levels from the committed files, into build/,
-build/rdi_1250, build/rdi_eco1, build/rdi_1250_eco1 and build/rdi_compact. The hand-off views of each level come out
+``make`` rebuilds every result of the six levels from the committed files, into build/,
+build/rdi_1250, build/rdi_eco1, build/rdi_1250_eco1, build/rdi_compact and build/rdi_compact_eco2. The hand-off views of each level come out
 in its build folder's handoff/ (GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and the
 SDC of both modes). Stages rerun only when the content of their inputs changes.
 

@@ -9,7 +9,8 @@ violations after detailed routing. Area is standard cells without macros. The si
 the last recorded run of each level are in signoff.csv. Rows r01 to r10 are release 1.0 (level
 ``rdi``, 888.89 ps), rows r11 to r16 the speed grade (level ``rdi_1250``, 800 ps) and release 1.1,
 rows r17 and r18 the frame-number ECO of both grades (levels ``rdi_eco1`` and ``rdi_1250_eco1``,
-release 1.2), and rows r19 on the compact derivative (level ``rdi_compact``, release 1.3).
+release 1.2), rows r19 to r21 the compact derivative (level ``rdi_compact``, release 1.3), and
+row r22 the metal-only ECO on it (level ``rdi_compact_eco2``, release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +268,13 @@ release 1.2), and rows r19 on the compact derivative (level ``rdi_compact``, rel
      - 0
      - 6,045
      - r21_release_1_3.rst
+   * - r22
+     - 601bd9b
+     - metal-only ECO on ``rdi_compact``'s final layout, 23 nets, whole sign-off run, SIGNOFF PASS
+     - +34.3
+     - 0
+     - +8.8 (FF)
+     - none (no global route; branches routed in a scratch design)
+     - 0 new (394 open-router markers, all in the base)
+     - 6,045
+     - r22_eco2_signoff.rst
