@@ -146,8 +146,13 @@ The own checks, on the same layout:
 What was not run or is open
 ---------------------------
 
-- The seeded DRC runs over the 18 windows that hold a changed wire are recorded in the README
-  with their coverage.
+- DRC windows: 15 of the die's 209 windows hold a wire or via that the ECO added or cut. The deck
+  checked 9 of them, all passing: the whole run drew 42 windows, and seeds 1 and 5 (``make
+  LEVEL=rdi_compact_eco2 drc-seeds``, 943 s each on a loaded machine) drew 42 each, 89 windows in
+  all (``make LEVEL=rdi_compact_eco2 drc-windows``). Windows 5,1 9,1 10,1 16,5 17,6 and 18,6 are
+  unchecked by the deck and stand open in tb/pending; the open router's check of the whole spliced
+  DEF found no marker there that the base lacks. Seeds 2 and 6 were stopped to leave the machine to
+  CI.
 - The ECO's connectivity check joins shapes by overlap and did not see the split of ``net59``; the
   sign-off command's parasitics check is what catches that class.
 - The router's check inside the scratch design reports thousands of markers against the held

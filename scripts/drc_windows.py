@@ -110,7 +110,8 @@ def net_windows(start, final, die_width, die_height):
         old = {" ".join(item.replace(";", " ").split()) for item in re.split(r"\+ ROUTED|NEW", before.get(name, ""))[1:]}
         new = {" ".join(item.replace(";", " ").split()) for item in re.split(r"\+ ROUTED|NEW", after.get(name, ""))[1:]}
         for item in (old ^ new) or {after.get(name, "")}:
-            for x, y in re.findall(r"\( (-?\d+) (-?\d+)", item):
+            # A patch's RECT holds offsets from its point, not places.
+            for x, y in re.findall(r"\( (-?\d+) (-?\d+)", re.sub(r"RECT \([^)]*\)", "", item)):
                 window = (int(int(x) / units // (die_width / COLUMNS)), int(int(y) / units // (die_height / ROWS)))
                 windows.setdefault(window, set()).add(name)
     return windows
