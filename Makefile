@@ -154,7 +154,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 ifeq ($(LEVEL),rdi)
 all: gds bench handoff grade eco1 grade-eco1 compact compact-eco2
 else
-all: gds bench handoff
+all: gds bench handoff $(if $(METAL_ECO),$(NETLIST))
 endif
 
 # OTHER LEVELS
@@ -598,7 +598,9 @@ SIGNOFF_CASES_rdi_1250 := released-def-case
 SIGNOFF_CASES_rdi_compact := spares-case released-def-case
 SIGNOFF_CASES_rdi_compact_eco2 := spares-case-used drc-windows-eco-case metal-eco-cases
 
-level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL)) $(if $(METAL_ECO),eco-record spare-list)
+# At the metal-only ECO no layout stage reads the synthesised netlist of the patched RTL, but the
+# floorplan check and the sign-off command's equivalence do, so it is made here.
+level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL)) $(if $(METAL_ECO),eco-record spare-list $(NETLIST))
 	signoff run $(SIGNOFF_CONFIG)
 	$(if $(or $(ECO_LEVEL),$(filter rdi_compact,$(LEVEL))),$(MAKE) LEVEL=$(LEVEL) ir-against-release)
 
@@ -687,7 +689,7 @@ else
 LEVEL_CHECKS := same-pins xprop frame-number-unit
 endif
 
-own-checks: $(FINAL_GDS) scan-sim scan-enable-report sram-slack handoff-check $(LEVEL_CHECKS)
+own-checks: $(FINAL_GDS) $(if $(METAL_ECO),$(NETLIST)) scan-sim scan-enable-report sram-slack handoff-check $(LEVEL_CHECKS)
 	tclsh scripts/vt_share.tcl $(FINAL_DEF)
 	$(if $(OUTLINE_NETLIST),$(MAKE) LEVEL=rdi synth)
 	env $(LAYOUT_SETTINGS) CHECK_LEVEL=$(LEVEL) $(if $(wildcard $(SPARE_LIST_COMMITTED)),SPARE_LIST=$(CURDIR)/$(SPARE_LIST_COMMITTED)) CHECK_DEF=$(CURDIR)/$(FINAL_DEF) $(if $(OUTLINE_NETLIST),OUTLINE_NETLIST=$(CURDIR)/$(OUTLINE_NETLIST)) \
