@@ -10,7 +10,7 @@ the last recorded run of each level are in signoff.csv. Rows r01 to r10 are rele
 ``rdi``, 888.89 ps), rows r11 to r16 the speed grade (level ``rdi_1250``, 800 ps) and release 1.1,
 rows r17 and r18 the frame-number ECO of both grades (levels ``rdi_eco1`` and ``rdi_1250_eco1``,
 release 1.2), rows r19 to r21 the compact derivative (level ``rdi_compact``, release 1.3), and
-row r22 the metal-only ECO on it (level ``rdi_compact_eco2``, release 1.4).
+rows r22 and r23 the metal-only ECO on it (level ``rdi_compact_eco2``) and release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +278,14 @@ row r22 the metal-only ECO on it (level ``rdi_compact_eco2``, release 1.4).
      - 0 new (394 open-router markers, all in the base)
      - 6,045
      - r22_eco2_signoff.rst
+   * - r23 release
+     - 944cb62, ``rdi_compact_eco2`` at 7a13c19
+     - clean-checkout ``make signoff`` of all six levels, PASS (the ECO level after a Makefile fix);
+       release bars of ``rdi_compact_eco2``; DRC seeds 7, 10, 20, 29: 15 of 15 ECO windows checked
+     - +34.3 (``rdi_compact_eco2``, sign-off)
+     - 0
+     - +8.8 (FF)
+     - as r22
+     - 0 (deck, 127 of 209 windows)
+     - 6,045
+     - r23_release_1_4.rst
