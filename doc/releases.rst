@@ -572,11 +572,17 @@ what the SoC sees and which masks change.
 
    * - Figure
      - Target
-     - ``rdi_compact_eco2`` (runs/r22_eco2_signoff.rst)
+     - ``rdi_compact_eco2`` (runs/r22_eco2_signoff.rst, runs/r23_release_1_4.rst)
    * - Sign-off command
      - SIGNOFF PASS
-     - SIGNOFF PASS in the working build at the commit of r22; the clean-checkout release run and
-       ``--release`` were not run
+     - SIGNOFF PASS with 31 checks in a clean checkout (r23, commit 7a13c19), and ``--release``
+       passed with nothing open
+   * - Final DEF
+     - rebuilt
+     - equal to r22's (sha256 de3494a6...)
+   * - DRC windows that hold the ECO's wires
+     - every one checked by the deck
+     - 15 of 15, all passing (the whole run and seeds 1, 5, 7, 10, 20, 29)
    * - Cells added, removed, moved, resized; nets routed again
      - 0, 0, 0, 0; at most 23
      - 0, 0, 0, 0; 23
@@ -598,6 +604,15 @@ what the SoC sees and which masks change.
    * - Spare cells left
      - about 1%, every logic cell near a cluster
      - 424 in 36 clusters, 1.04%, within 14.2 um
+
+We released it from a clean checkout (runs/r23_release_1_4.rst). ``make signoff`` there signed off
+the five earlier levels at commit 944cb62, each rebuilt to its released or recorded final DEF, and
+stopped at ``rdi_compact_eco2``: no step had made the synthesised netlist of the patched RTL that
+the floorplan check and the equivalence read, which the working build of r22 held from an earlier
+step. After commit 7a13c19 added it to the level's prerequisites, the same clone gave SIGNOFF PASS
+with 31 checks and the record within 2%, and ``signoff run --release`` passed with nothing open. At
+the release bars 27 of 30 mutants were caught by the design's own bench, with release 1.3's three
+survivors.
 
 Release 1.4 also closes two findings on release 1.3 (doc/design_review.rst, rows F6 and F7): the
 mutant survivors are listed with their benches, and ``rdi_compact``'s final DEF is held to release
