@@ -100,7 +100,8 @@ def read_liberty(paths, macro=False):
                 if cell is None:
                     match = cell_start.match(line)
                     if match:
-                        cell = {"area": None, "pins": {}, "sequential": False, "macro": macro}
+                        cell = {"area": None, "pins": {}, "sequential": False, "clock_gate": False,
+                                "macro": macro}
                         cells[match.group(1)] = cell
                         cell_depth = depth
                 elif pin is None and depth == cell_depth + 1:
@@ -115,11 +116,11 @@ def read_liberty(paths, macro=False):
                         if match and match.group(1) == "area":
                             cell["area"] = float(match.group(2))
                         elif match and match.group(1) == "clock_gating_integrated_cell":
-                            cell["sequential"] = True
+                            cell["sequential"] = cell["clock_gate"] = True
                 elif pin is not None and depth == pin_depth + 1:
                     match = attribute.match(line)
-                    if match and match.group(1) == "direction":
-                        pin["direction"] = match.group(2).strip()
+                    if match:
+                        pin[match.group(1)] = match.group(2).strip()
                 depth += line.count("{") - line.count("}")
                 if pin is not None and depth <= pin_depth:
                     pin = None
