@@ -401,3 +401,101 @@ F7).
        negative step and never reached for a positive one. No bench can catch it.
      - ``make LEVEL=rdi_compact_eco2 idle-case-survivors`` (idle bench, run ``frames``) on both
        mutations, in CI; the mutant check of the whole sign-off run
+
+Power recovery
+--------------
+
+The low-power derivative (level ``rdi_compact_lp``) was reviewed against the requirements, the
+plan's section on it and release 1.0's per-instance power report of the processing window. The
+arithmetic of the power goal, the breakdown, the die, the IR floors in mV, the 31 ps shift-mode
+floor, and the enables of the obvious gates against reset, abort, drain and back-pressure held.
+Release 1.4 was also read again from a clean checkout for what it leaves to its users (rows F8 to
+F11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The idle bench probes every clock-gate cell, sorts it by unit and fails on a gate in no known
+       unit and unless it finds one gate a lane, one window gate and two others. A write gate in the
+       chirp store, a second or third gate in a lane or a gate in the sequencer each fail it, and
+       with it the mutant check, for which the bench counts. Dropping the bench would lose the only
+       test that gated clocks stay off while the core is idle or capturing.
+     - high
+     - The power patch changes the idle bench only where a new gate joins it. Each new gate is named
+       with its unit and the phases in which its clock must not rise, the expected count is 3 gates
+       a lane, 1 window, 8 chirp-store write, 1 sequencer, 1 capture and 3 detection gates, and no
+       existing check is loosened. The top bench and the model are release 1.4's.
+     - the idle bench on the power RTL (runs ``frames`` and ``interrupts``), its bad cases
+       (``make LEVEL=rdi_compact_lp idle-case-power-gates``, in CI) and the mutant check of the
+       level's sign-off run
+   * - L2
+     - The power goal is locked but the power run was set in the level's own configuration. Left at
+       the whole run, the window takes in 4,096 cycles of capture at about 35 mW, and both targets
+       pass with no design change.
+     - medium
+     - The locked limits set the power run as release 1.4 did (workload ``test=workload``, window
+       from ``process_start_ns`` to ``process_end_ns``, mode ``func``). The level's configuration
+       adds only the feed points. The logic figure is ``power_mw`` less ``macro_power_mw`` of the
+       same sign-off run, taken by scripts/logic_power.py, which fails on a missing figure.
+     - the lock check of the level; ``make LEVEL=rdi_compact_lp logic-power`` after the whole run,
+       and its bad case ``logic-power-case`` (in CI)
+   * - L3
+     - A new layout stitches the chains by place again. Release 1.4's notes give seven core chains
+       and one fabric chain with their lengths, polarities and the abort flag's place. Patterns
+       made for release 1.4 fail on release 1.5, and the spare list and the shift-mode hold change.
+     - medium
+     - The integration notes give release 1.5's chain table (lengths, end flip-flops, polarity),
+       say that the test patterns must be generated again, and give the new spare list and the
+       shift-mode hold between the clocks.
+     - the scan shift simulation's chain table of the final layout, the read-back of the hand-off
+       views, integration notes section "Release 1.5"
+   * - L4
+     - Logic leakage is under 0.1 mW, but an SLVT cell's internal energy is 7 to 22% above its LVT
+       twin's, and SLVT cells carry about 2 mW of internal power. A plan that counts Vt as leakage
+       alone would miss it.
+     - low
+     - The plan counts Vt as a dynamic-power measure, with its gain taken from the breakdown, and
+       measures it alone.
+     - the breakdown before and after by class and Vt (runs/r24_power_breakdown.rst,
+       runs/r27_power_measures.rst)
+   * - F8
+     - The ECO's DRC step, the open router's check on release 1.3's final DEF, finds 394 markers
+       that the layout router's check does not report. The sign-off routing check leaves out the
+       false markers at its tiles' edges and passes, and the sign-off DRC deck checks 129 of the
+       die's 209 windows. Nothing said which of these the 394 are.
+     - medium
+     - The markers are classified by rule, layer, place against the checker's tile edges and DRC
+       window, each class with whether the sign-off routing check leaves it out and whether the
+       deck checked windows that hold it. The same is done on release 1.5's layout.
+     - runs/r25_drc_markers.rst, ``make LEVEL=rdi_compact drc-markers`` and its bad case
+   * - F9
+     - The metal-only ECO's own connectivity check joins shapes where they overlap, and passed the
+       spliced DEF in which the extraction split ``net59`` (r22). A check that missed a real fault
+       is not yet a check.
+     - medium
+     - The check joins wires as the extraction does, at end points and vias, and must fail on the
+       r22 split.
+     - ``make LEVEL=rdi_compact_eco2 metal-connectivity`` and its bad case
+       ``metal-connectivity-case``, in ``make signoff``; runs/r26_metal_connectivity.rst. On
+       release 1.4's final DEF the check finds five nets with such a loop, three of which the
+       extraction splits in reordered copies, listed in tb/pending
+   * - F10
+     - ``rdi_compact_eco2`` is released, but ``make signoff`` held only ``rdi``, ``rdi_1250`` and
+       ``rdi_compact`` to their released final DEFs.
+     - medium
+     - ``make LEVEL=rdi_compact_eco2 released-def`` holds it to release 1.4's sha256 (de3494a6...).
+     - ``make signoff``, failing on ``make LEVEL=rdi_compact_eco2 released-def-case``
+   * - F11
+     - The README had grown to 10.4 KB, with a column for each of six levels, where the
+       requirements ask for a short README.
+     - low
+     - The README keeps one row per level with the figures that differ, and release detail moves to
+       "Releases". Every figure still names its run.
+     - README
