@@ -26,6 +26,9 @@ SIGNOFF_HOME ?= /opt/signoff
 # Release 1.4 reports aborts apart from format errors by a metal-only ECO on the compact layout
 # (level rdi_compact_eco2). Its RTL and bench come from a second patch on top of the first, in
 # build/eco2/src, and its layout from rdi_compact's final layout with spare cells rewired.
+# Release 1.5 is the low-power derivative (level rdi_compact_lp): release 1.4's function with a
+# third patch, the power patch, in build/lp/src, laid out afresh in release 1.3's die with release
+# 1.3's pins and straps.
 LEVEL ?= rdi
 ECO_LEVELS := rdi_eco1 rdi_1250_eco1
 BASE_LEVEL := $(patsubst %_eco1,%,$(LEVEL))
@@ -37,6 +40,14 @@ HANDOFF_COMMITTED := handoff
 LEVEL_FLOW_CONFIG :=
 UNIT_IMAGE := runs/units.png
 else ifeq ($(LEVEL),rdi_compact)
+BUILD := build/$(LEVEL)
+DESIGN := designs/$(LEVEL).json
+FUNC_SDC := constraints/rdi_func.sdc
+HANDOFF_COMMITTED := handoff/$(LEVEL)
+LEVEL_FLOW_CONFIG := flow/$(LEVEL).tcl
+UNIT_IMAGE := runs/units_$(LEVEL).png
+PATCHED_SOURCES := 1
+else ifeq ($(LEVEL),rdi_compact_lp)
 BUILD := build/$(LEVEL)
 DESIGN := designs/$(LEVEL).json
 FUNC_SDC := constraints/rdi_func.sdc
@@ -119,7 +130,20 @@ $(ABORT_SRC)/applied: $(ECO_SRC)/applied $(ABORT_PATCH)
 
 eco2-sources: $(ABORT_SRC)/applied
 
-PATCHED_SRC := $(if $(filter rdi_compact_eco2,$(LEVEL)),$(ABORT_SRC),$(ECO_SRC))
+# The power patch applies on top of both, to a copy of the abort-reporting copy.
+POWER_PATCH := eco/power_recovery.patch
+POWER_SRC := build/lp/src
+
+$(POWER_SRC)/applied: $(ABORT_SRC)/applied $(POWER_PATCH)
+	rm -rf $(POWER_SRC)
+	mkdir -p $(POWER_SRC)
+	cp -r $(ABORT_SRC)/rtl $(ABORT_SRC)/tb $(ABORT_SRC)/tests $(POWER_SRC)/
+	patch -d $(POWER_SRC) -p1 -F0 --no-backup-if-mismatch < $(POWER_PATCH)
+	touch $@
+
+lp-sources: $(POWER_SRC)/applied
+
+PATCHED_SRC := $(if $(filter rdi_compact_eco2,$(LEVEL)),$(ABORT_SRC),$(if $(filter rdi_compact_lp,$(LEVEL)),$(POWER_SRC),$(ECO_SRC)))
 
 ifdef PATCHED_SOURCES
 $(filter $(PATCHED_SRC)/%,$(RTL_FILES) $(BENCH_FILES)) $(PATCHED_SRC)/tests/idle/rdi_idle_tb.sv: $(PATCHED_SRC)/applied ;
@@ -129,6 +153,7 @@ endif
 include tests/eco/frame_number.mk
 include tests/frame_wrap/frame_wrap.mk
 include tests/eco/abort_report.mk
+include tests/eco/metal_connectivity.mk
 
 SHIFT_SDC := constraints/rdi_shift.sdc
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
@@ -148,11 +173,11 @@ ECO_DONE := $(BUILD)/flow/6_eco.done
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # TARGETS
-.PHONY: trial floorplan-case compact grade eco1 grade-eco1 eco-sources eco2-sources eco-record eco-record-committed level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case drc-windows-eco-case metal-eco-cases same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
+.PHONY: trial floorplan-case compact compact-eco2 compact-lp grade eco1 grade-eco1 eco-sources eco2-sources lp-sources logic-power logic-power-case eco-record eco-record-committed level-signoff ir-against-release ir-against-release-case released-def released-def-case drc-seeds drc-windows drc-windows-case drc-windows-eco-case metal-eco-cases same-pins same-pins-case shift-crossing-hold shift-crossing-hold-case path-classes sram-slack scan-enable-report scan-enable-case unit-table unit-picture eco-picture unit-map-case handoff handoff-views handoff-check handoff-case scan-sim xprop scan-case-swap scan-case-se xprop-case signoff own-checks all synth floorplan place cts route finish eco gds bench equiv early check ci clean floorplan-check cases
 
 # Level rdi's make also builds the speed grade and both ECO levels.
 ifeq ($(LEVEL),rdi)
-all: gds bench handoff grade eco1 grade-eco1 compact compact-eco2
+all: gds bench handoff grade eco1 grade-eco1 compact compact-eco2 compact-lp
 else
 all: gds bench handoff $(if $(METAL_ECO),$(NETLIST))
 endif
@@ -160,7 +185,8 @@ endif
 # OTHER LEVELS
 # Each grade-NAME target is target NAME at level rdi_1250, such as make grade-signoff, each
 # eco1-NAME target is NAME at level rdi_eco1, each grade-eco1-NAME is NAME at rdi_1250_eco1, and
-# each compact-NAME is NAME at rdi_compact and each compact-eco2-NAME is NAME at rdi_compact_eco2.
+# each compact-NAME is NAME at rdi_compact, each compact-eco2-NAME is NAME at rdi_compact_eco2 and
+# each compact-lp-NAME is NAME at rdi_compact_lp.
 GRADE := rdi_1250
 
 grade:
@@ -180,6 +206,12 @@ compact-eco2:
 
 compact-eco2-%:
 	$(MAKE) LEVEL=rdi_compact_eco2 $*
+
+compact-lp:
+	$(MAKE) LEVEL=rdi_compact_lp all
+
+compact-lp-%:
+	$(MAKE) LEVEL=rdi_compact_lp $*
 
 compact-%:
 	$(MAKE) LEVEL=rdi_compact $*
@@ -276,6 +308,7 @@ xprop-case:
 	grep -q '^XPROP FAIL' $(XPROP_CASE_DIR)/sim.log
 
 include tests/spares/spares.mk
+include tests/power/power_breakdown.mk
 
 # IDLE AND CLOCK GATING
 # The extra bench of signoff/rdi.toml (tests/idle), with the runs that its [[extra_bench]] entry
@@ -341,6 +374,10 @@ idle-case-store:
 idle-case-survivors: $(if $(PATCHED_SOURCES),$(PATCHED_SRC)/applied)
 	$(call idle_case,test_enable,$(filter %/rdi_engine.sv,$(RTL_FILES)),tests/cases/lane2_clock_gate_test_enable.patch,^BENCH FAIL frames: lane clock u_engine\.g_lane\[2\]\.u_gate\.u_icg rose while the core is idle)
 	$(call idle_case,frame_end,$(filter %/rdi_sequencer.sv,$(RTL_FILES)),tests/cases/sequencer_frame_end_stuck.patch,^BENCH FAIL frames: chirp store read: u_engine\.u_store\.g_bank\[[0-7]\]\.u_bank\.u_ram .* while the core is idle)
+
+# At rdi_compact_lp the bench also holds the power patch's gates: lane data path and result,
+# chirp-store write, sequencer rate and the detection unit's update and stored gates.
+include tests/idle/power_gates.mk
 
 # UNITS
 # Cells and area by unit of the synthesized netlist, and the final layout drawn by the same units.
@@ -542,7 +579,8 @@ handoff-case: $(HANDOFF_BLOCK_TIMING)
 # has the die, the pins and each pin's direction, use, layer and shapes of handoff/rdi.lef, the M9
 # supply straps included. A metal-only ECO's abstract is held to its base level's in the same way.
 # A copy of that abstract with det_tvalid one M4 track up must fail.
-SAME_PINS_REFERENCE := $(if $(METAL_ECO),handoff/$(BASE_LEVEL)/rdi.lef,handoff/rdi.lef)
+# The metal-only ECO and the low-power derivative keep release 1.3's pins, the others release 1.0's.
+SAME_PINS_REFERENCE := $(if $(or $(METAL_ECO),$(filter rdi_compact_lp,$(LEVEL))),handoff/rdi_compact/rdi.lef,handoff/rdi.lef)
 SAME_PINS_CASE_DIR := $(BUILD)/same-pins-case
 
 same-pins:
@@ -590,19 +628,21 @@ shift-crossing-hold-case: $(ECO_DONE)
 # make signoff at level rdi takes every level in turn, one sign-off run at a time since each run
 # takes about 30 GB. It goes on past a level that fails, and fails at the end if any level did.
 # level-signoff, or signoff at another level (make grade-signoff), takes one level.
-SIGNOFF_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1 rdi_compact rdi_compact_eco2
+SIGNOFF_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1 rdi_compact rdi_compact_eco2 rdi_compact_lp
 
 # Bad cases on the final layout
 SIGNOFF_CASES_rdi := scan-enable-case handoff-case released-def-case shift-crossing-hold-case
 SIGNOFF_CASES_rdi_1250 := released-def-case
 SIGNOFF_CASES_rdi_compact := spares-case released-def-case
-SIGNOFF_CASES_rdi_compact_eco2 := spares-case-used drc-windows-eco-case metal-eco-cases
+SIGNOFF_CASES_rdi_compact_eco2 := spares-case-used drc-windows-eco-case metal-eco-cases released-def-case metal-connectivity-case
+SIGNOFF_CASES_rdi_compact_lp := spares-case logic-power-case
 
 # At the metal-only ECO no layout stage reads the synthesised netlist of the patched RTL, but the
 # floorplan check and the sign-off command's equivalence do, so it is made here.
 level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL)) $(if $(METAL_ECO),eco-record spare-list $(NETLIST))
 	signoff run $(SIGNOFF_CONFIG)
-	$(if $(or $(ECO_LEVEL),$(filter rdi_compact,$(LEVEL))),$(MAKE) LEVEL=$(LEVEL) ir-against-release)
+	$(if $(or $(ECO_LEVEL),$(filter rdi_compact rdi_compact_lp,$(LEVEL))),$(MAKE) LEVEL=$(LEVEL) ir-against-release)
+	$(if $(filter rdi_compact_lp,$(LEVEL)),$(MAKE) LEVEL=$(LEVEL) logic-power)
 
 # IR DROP AGAINST THE RELEASE
 # An ECO level's static drop on each rail, from its whole sign-off run, must stay at or below its
@@ -613,6 +653,7 @@ level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL)) $(if $(
 RELEASED_IR_rdi := VDD=1.8136 VSS=1.3337
 RELEASED_IR_rdi_1250 := VDD=1.0637 VSS=0.84643
 RELEASED_IR_rdi_compact := VDD=12.7 VSS=9.3
+RELEASED_IR_rdi_compact_lp := VDD=12.7 VSS=9.3
 IR_UNIT := $(if $(filter rdi_compact%,$(LEVEL)),mV,%)
 IR_CASE_DIR := $(BUILD)/ir-case
 
@@ -631,6 +672,25 @@ ir-against-release-case:
 	grep -q '^FAIL VDD: 12.709 mV .* released 12.700 mV, +0.009 mV$$' $(IR_CASE_DIR)/check_mv.log
 	grep -q '^FAIL VSS: 9.336 mV .* released 9.300 mV, +0.036 mV$$' $(IR_CASE_DIR)/check_mv.log
 
+# LOGIC POWER
+# The low-power derivative's logic, power_mw less macro_power_mw of its whole sign-off run, must be
+# at most 90% of release 1.4's 28.706 mW (runs/r24_power_breakdown.rst). A report without either
+# figure must fail.
+RELEASED_LOGIC_MW := 28.706
+LOGIC_POWER_SHARE := 90
+LOGIC_POWER_CASE_DIR := $(BUILD)/logic-power-case
+
+logic-power:
+	$(PYTHON) scripts/logic_power.py --report build/signoff/$(LEVEL)/report.json \
+	  --released-mw $(RELEASED_LOGIC_MW) --share $(LOGIC_POWER_SHARE)
+
+logic-power-case:
+	mkdir -p $(LOGIC_POWER_CASE_DIR)
+	! $(PYTHON) scripts/logic_power.py --report tests/cases/power_report_no_macro.json \
+	  --released-mw $(RELEASED_LOGIC_MW) --share $(LOGIC_POWER_SHARE) > $(LOGIC_POWER_CASE_DIR)/check.log 2>&1
+	grep -q '^FAIL tests/cases/power_report_no_macro.json: the report has no figure macro_power_mw$$' $(LOGIC_POWER_CASE_DIR)/check.log
+	grep -q '^LOGIC POWER FAIL$$' $(LOGIC_POWER_CASE_DIR)/check.log
+
 ifeq ($(LEVEL),rdi)
 signoff:
 	failed=; \
@@ -644,13 +704,14 @@ signoff: level-signoff
 endif
 
 # RELEASED LAYOUTS UNCHANGED
-# Level rdi must rebuild to release 1.0's final DEF, level rdi_1250 to release 1.1's and level
-# rdi_compact to release 1.3's, byte for byte, although later levels share the repository with
-# them and the ECO levels start from them. A copy with one cell moved by one site must fail the
-# check.
+# Level rdi must rebuild to release 1.0's final DEF, level rdi_1250 to release 1.1's, level
+# rdi_compact to release 1.3's and level rdi_compact_eco2 to release 1.4's, byte for byte, although
+# later levels share the repository with them and the ECO levels start from them. A copy with one
+# cell moved by one site must fail the check.
 RELEASED_DEF_SHA256_rdi := 255b377d806d51dec9e21f0ec635780f14e5b90bdc0ef644038074c923244137
 RELEASED_DEF_SHA256_rdi_1250 := 091328fcd5c42f06a2e9a5092bfacdd3287af2151e58e992591c82711bc7b393
 RELEASED_DEF_SHA256_rdi_compact := 2c9dbd4b6302309ac6088ec98c077d72363de7278554196dd78d9146f4b0e616
+RELEASED_DEF_SHA256_rdi_compact_eco2 := de3494a67f77b68bd8b3cd6ed2dc22d935fc1533abd5d107ad20792f9eef5f6f
 RELEASED_DEF_SHA256 := $(RELEASED_DEF_SHA256_$(LEVEL))
 RELEASED_DEF_CASE_DIR := $(BUILD)/released-def-case
 
@@ -684,7 +745,9 @@ LEVEL_CHECKS := same-pins shift-crossing-hold xprop
 else ifeq ($(LEVEL),rdi_compact)
 LEVEL_CHECKS := released-def shift-crossing-hold xprop spares-check
 else ifeq ($(LEVEL),rdi_compact_eco2)
-LEVEL_CHECKS := same-pins shift-crossing-hold xprop spares-check
+LEVEL_CHECKS := released-def same-pins shift-crossing-hold xprop spares-check metal-connectivity
+else ifeq ($(LEVEL),rdi_compact_lp)
+LEVEL_CHECKS := same-pins shift-crossing-hold xprop spares-check idle-bench
 else
 LEVEL_CHECKS := same-pins xprop frame-number-unit
 endif
@@ -715,6 +778,8 @@ else ifeq ($(LEVEL),rdi_eco1)
 CI_TARGETS := xprop early frame-number-unit frame-number-case frame-wrap frame-wrap-case
 else ifeq ($(LEVEL),rdi_compact)
 CI_TARGETS := place floorplan-check floorplan-case scan-case-spare equiv early
+else ifeq ($(LEVEL),rdi_compact_lp)
+CI_TARGETS := place floorplan-check equiv early idle-bench idle-case-power-gates logic-power-case
 else ifdef ECO_LEVEL
 CI_TARGETS := xprop early
 else
@@ -733,13 +798,13 @@ ci-flow: $(CI_TARGETS)
 # threads, more only while a layout stage runs at its pinned count. Parts start in the order of
 # CI_PARTS, rdi's flow first because the speed grade's waits for it. A failed part lets the others
 # finish, and ci fails at the end.
-CI_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1 rdi_compact rdi_compact_eco2
+CI_LEVELS := rdi rdi_1250 rdi_eco1 rdi_1250_eco1 rdi_compact rdi_compact_eco2 rdi_compact_lp
 CI_JOBS := 3
 CI_DIR := build/ci
-CI_PARTS := rdi.ci-flow rdi_compact.ci-flow $(addsuffix .check,$(CI_LEVELS)) \
-  $(addsuffix .ci-flow,$(filter-out rdi rdi_compact,$(CI_LEVELS)))
+CI_PARTS := rdi.ci-flow rdi_compact.ci-flow rdi_compact_lp.ci-flow $(addsuffix .check,$(CI_LEVELS)) \
+  $(addsuffix .ci-flow,$(filter-out rdi rdi_compact rdi_compact_lp,$(CI_LEVELS)))
 
-ci-prepare: eco-sources eco2-sources synth
+ci-prepare: eco-sources eco2-sources lp-sources synth
 
 ci-part-%:
 	@start=$$(date +%s); verdict=passed; \

@@ -137,6 +137,12 @@ set spare_cluster_pitch {}         ;# um between cluster sites, one value or x a
 # each take two of these. Both tie cells stand in each cluster, the low one tying every input.
 set spare_mix_frame_eco {TIELOx1 TIEHIx1 SDFHx1 INVx1 INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 OA21x2 BUFx2}
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20              ;# ps, port registers must sit within 30 ps of the mean
+set clock_tree_options {}          ;# further options of the tree builder
+
 # THREADS
 set_thread_count [flow_setting LAYOUT_THREADS 8]
 

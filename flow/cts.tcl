@@ -40,12 +40,9 @@ foreach inst [$block getInsts] {
 # CLOCK TREES
 # One tree a clock: the core tree, and the fabric tree for the register port, the crossing logic
 # and the pass-through stages. The skew bound is given because the builder otherwise spends
-# skew on data paths.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 20              ;# ps, port registers must sit within 30 ps of the mean
+# skew on data paths. Buffers and bound are settings (flow/config.tcl).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -apply_ndr none
+  -max_skew $clock_max_skew -apply_ndr none {*}$clock_tree_options
 report_cts -out_file $reports_dir/3_cts_tree.rpt
 
 # SRAMS ON THE REGISTER TREE

@@ -11,8 +11,9 @@ set row_min 14.0
 # OUTLINE TARGETS
 # Releases 1.0 to 1.2 keep the outline frozen at RTL freeze, twice as wide as tall at 48%. The
 # compact derivative has a die of at most 19,000 um2 at an aspect of 1.5 to 2.0 and about 62%, and
-# keeps release 1.0's pin order along each edge. A metal-only ECO on it keeps all of that.
-if {$level in {rdi_compact rdi_compact_eco2}} {
+# keeps release 1.0's pin order along each edge. A metal-only ECO on it and the low-power
+# derivative keep all of that.
+if {$level in {rdi_compact rdi_compact_eco2 rdi_compact_lp}} {
   set target_utilization 62.0
   set target_aspect {1.5 2.0}
   set target_die_area 19000.0
