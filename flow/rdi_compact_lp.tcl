@@ -10,9 +10,8 @@ set spare_cluster_cells {TIELOx1 TIEHIx1 SDFHx1 INVx1 INVx1 NAND2x1 NOR2x1 AND2x
 
 # CLOCK TREE
 # Nearly nine tenths of the tree's power is in its leaves. Leaves that aim at 45 ps at SS in place
-# of the libraries' 32.6 ps drive more pins each, and the smaller buffers switch less charge of
-# their own; the sign-off limit is 60 ps at TT. The insertion delay grows by about 25 ps and stays
-# under 300 ps (runs/r27_power_measures.rst).
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# of the libraries' 32.6 ps drive more pins each, so fewer buffers switch; the sign-off limit is
+# 60 ps at TT. Release 1.3's buffers are kept: with only the two smallest, the insertion delay at
+# SS went past 300 ps and the port registers in shift mode past 30 ps from their mean
+# (runs/r27_power_measures.rst).
 set clock_tree_options {-max_slew 45}

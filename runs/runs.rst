@@ -10,7 +10,9 @@ the last recorded run of each level are in signoff.csv. Rows r01 to r10 are rele
 ``rdi``, 888.89 ps), rows r11 to r16 the speed grade (level ``rdi_1250``, 800 ps) and release 1.1,
 rows r17 and r18 the frame-number ECO of both grades (levels ``rdi_eco1`` and ``rdi_1250_eco1``,
 release 1.2), rows r19 to r21 the compact derivative (level ``rdi_compact``, release 1.3), and
-rows r22 and r23 the metal-only ECO on it (level ``rdi_compact_eco2``) and release 1.4.
+rows r22 and r23 the metal-only ECO on it (level ``rdi_compact_eco2``) and release 1.4, and rows
+r24 to r29 the low-power derivative (level ``rdi_compact_lp``), the review findings of release 1.4
+and release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +291,44 @@ rows r22 and r23 the metal-only ECO on it (level ``rdi_compact_eco2``) and relea
      - 0 (deck, 127 of 209 windows)
      - 6,045
      - r23_release_1_4.rst
+   * - r24
+     - a061bc5
+     - release 1.4 rebuilt (both released DEFs equal), sign-off power check alone, breakdown
+     - as r22
+     - 0
+     - as r22
+     - as r22
+     - as r22
+     - 6,045
+     - r24_power_breakdown.rst
+   * - r27 A
+     - e744b17 (power RTL), release 1.3's flow
+     - ECO stage, sign-off power check alone: logic 24.399 mW
+     - +12.5 (router)
+     - 0
+     - +9.5 (router, FF)
+     - not read
+     - not read
+     - 5,947
+     - r27_power_measures.rst
+   * - r27 B2
+     - e744b17
+     - ECO stage, power check: smaller clock buffers, leaves at 45 ps, logic 24.113 mW; own checks:
+       insertion to 304.0 ps, shift-mode port register 31.5 ps from the mean, not taken
+     - +24.8 (router)
+     - 0
+     - +9.0 (router, FF)
+     - not read
+     - not read
+     - 5,950
+     - r27_power_measures.rst
+   * - r27 B3
+     - e744b17
+     - ECO stage, power check: leaves at 45 ps, logic 24.272 mW, insertion 227.5 to 259.2 ps; chosen
+     - +31.3 (router)
+     - 0
+     - +9.3 (router, FF)
+     - not read
+     - not read
+     - not read
+     - r27_power_measures.rst
