@@ -143,6 +143,9 @@ $(POWER_SRC)/applied: $(ABORT_SRC)/applied $(POWER_PATCH)
 
 lp-sources: $(POWER_SRC)/applied
 
+# The power RTL against release 1.4's, where the equivalence checker can read a gate as an enable.
+include tools/equiv_rtl.mk
+
 PATCHED_SRC := $(if $(filter rdi_compact_eco2,$(LEVEL)),$(ABORT_SRC),$(if $(filter rdi_compact_lp,$(LEVEL)),$(POWER_SRC),$(ECO_SRC)))
 
 ifdef PATCHED_SOURCES
@@ -779,7 +782,7 @@ CI_TARGETS := xprop early frame-number-unit frame-number-case frame-wrap frame-w
 else ifeq ($(LEVEL),rdi_compact)
 CI_TARGETS := place floorplan-check floorplan-case scan-case-spare equiv early
 else ifeq ($(LEVEL),rdi_compact_lp)
-CI_TARGETS := place floorplan-check equiv early idle-bench idle-case-power-gates logic-power-case
+CI_TARGETS := place floorplan-check equiv early idle-bench idle-case-power-gates logic-power-case equiv-rtl equiv-rtl-case
 else ifdef ECO_LEVEL
 CI_TARGETS := xprop early
 else

@@ -155,8 +155,8 @@ ended the choice:
    B3  PORTS shift slow core_clk: 6067 port registers, farthest +22.7 ps from the mean at u_engine.u_store.g_bank\[0\].data\[39\]$_DFF_P_/CLK
 
 With only the two smallest buffers the insertion delay passes the plan's 300 ps, and in shift
-mode, where every register is a port register, the farthest passes the 30 ps that the sign-off
-command allows. B3 keeps release 1.3's buffers, has the shortest tree and the least skew of all
+mode, where every register is a port register, the farthest passes the plan's 30 ps (the sign-off
+command's own bound in shift mode is 5% of the 10 ns period). B3 keeps release 1.3's buffers, has the shortest tree and the least skew of all
 four, and still gives 0.13 mW, so the level takes it. (A's row of this listing is C's layout, whose
 tree is A's.)
 
