@@ -79,6 +79,22 @@ rdi_compact_eco2,setup_slack_ns,0.034265
 rdi_compact_eco2,synth_cells,34308
 rdi_compact_eco2,timed_endpoints,34343
 rdi_compact_eco2,wire_length_um,276253
+rdi_compact_lp,bench_frame_cycles,24736
+rdi_compact_lp,bench_process_end_ns,25694.3
+rdi_compact_lp,bench_process_start_ns,3728.71
+rdi_compact_lp,cell_area_um2,5941.48
+rdi_compact_lp,core_area_um2,17598.6
+rdi_compact_lp,die_area_um2,18811.7
+rdi_compact_lp,excepted_endpoints,252
+rdi_compact_lp,exceptions,9
+rdi_compact_lp,hold_slack_ns,0.007603
+rdi_compact_lp,max_delays_ns,0.889
+rdi_compact_lp,period_ns,0.88889
+rdi_compact_lp,power_mw,53.0607
+rdi_compact_lp,setup_slack_ns,0.036697
+rdi_compact_lp,synth_cells,33428
+rdi_compact_lp,timed_endpoints,34630
+rdi_compact_lp,wire_length_um,270022
 rdi_eco1,bench_frame_cycles,24736
 rdi_eco1,bench_process_end_ns,25694.3
 rdi_eco1,bench_process_start_ns,3728.71
