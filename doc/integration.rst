@@ -820,3 +820,170 @@ The ECO used 8 of the 432 spares: a BUFx2 in cluster 1 for the event, the SDFHx1
 AND2x2 and an OR2x2 of cluster 3 for the flag, BUFx2s in clusters 18 and 20 as its repeaters, and
 an AND2x2 in cluster 2 for ``ID``. 424 spares stay in all 36 clusters, 1.04% of the cells, with
 every logic cell within 14.2 um of a cluster, for a later fix. Cluster 3 has no flip-flop left.
+
+Release 1.5: low-power derivative
+---------------------------------
+
+Release 1.5, level ``rdi_compact_lp``, is a new full-layer layout of release 1.4's function in
+release 1.3's die, a drop-in replacement for release 1.4. Ports, register map, ``ID`` (0x03),
+handshakes, latency, throughput and every budget are release 1.4's. Its views stand in
+handoff/rdi_compact_lp/ with the five names of the other levels and the list of its spare cells.
+The figures below are from its sign-off run (runs/r28_lp_signoff.rst).
+
+What the SoC keeps
+~~~~~~~~~~~~~~~~~~
+
+- The die (181.44 x 103.68 um), every pin's place, layer and shape, and the M9 straps are release
+  1.3's: ``make compact-lp-same-pins`` holds handoff/rdi_compact_lp/rdi.lef to
+  handoff/rdi_compact/rdi.lef (489 pins, the same die and straps). The SoC keeps its floorplan and
+  bumps.
+- Every mask is new, since the cells are placed and routed afresh.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (estimate)
+     - ``rdi_compact_lp``
+     - Release 1.4
+   * - Power in the processing window, SRAMs
+     - 53.06 mW, 28.79 mW
+     - 57.48 mW, 28.77 mW
+   * - Logic alone
+     - 24.27 mW
+     - 28.71 mW
+   * - Current per rail (power over 0.7 V)
+     - 75.8 mA
+     - 82.1 mA
+   * - Current per bump, each rail's eight bumps sharing evenly
+     - 9.5 mA
+     - 10.3 mA
+   * - Block's IR drop, VDD and VSS, both at the detection buffer
+     - 7.20 mV, 5.81 mV
+     - 7.54 mV, 6.04 mV
+   * - Left to the SoC of the 21 mV budget, VDD and VSS
+     - 13.8 mV, 15.2 mV
+     - 13.5 mV, 15.0 mV
+
+The analysis gives the drop at every node but not the split of the current among the bumps, so
+the current per bump is the rail's current over its eight bumps. Four instances draw 212 mW in the
+window where release 1.4's drew 230 mW. The power outside the window is not given: capture and idle
+were not analysed.
+
+Scan
+~~~~
+
+The chains are stitched by place again, so test patterns made for release 1.4 do not apply and
+must be generated again from this netlist. The eight chains hold 6,560 flip-flops (54 more than
+release 1.4: the lanes' valid flags of the data path gates). Polarity is that of the whole chain
+from ``scan_in`` to ``scan_out``, as ``make compact-lp-scan-sim`` traced it in the final netlist
+(build/rdi_compact_lp/scan/chains.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+     - Polarity
+     - First flip-flop
+     - Last flip-flop
+   * - 0
+     - ``core_clk``
+     - 866
+     - true
+     - ``u_engine.u_store.g_bank[4].data[19]``
+     - ``u_cdc.event_data[2]``
+   * - 1
+     - ``core_clk``
+     - 867
+     - inverted
+     - ``u_engine.u_store.g_bank[6].data[29]``
+     - ``u_engine.g_lane[4].u_lane.res_acc_q[5]``
+   * - 2
+     - ``core_clk``
+     - 867
+     - inverted
+     - ``u_engine.g_lane[4].u_lane.res_acc_q[6]``
+     - ``u_engine.g_lane[5].u_lane.product_q_sin[19]``
+   * - 3
+     - ``core_clk``
+     - 866
+     - true
+     - ``u_engine.g_lane[5].u_lane.acc_i[15]``
+     - ``u_engine.u_window.window[104]``
+   * - 4
+     - ``core_clk``
+     - 867
+     - inverted
+     - ``u_engine.u_window.window[360]``
+     - ``u_engine.u_store.g_bank[1].data[42]``
+   * - 5
+     - ``core_clk``
+     - 867
+     - inverted
+     - ``u_engine.u_store.g_bank[0].data[53]``
+     - ``u_engine.g_lane[2].u_lane.far_q[0]``
+   * - 6
+     - ``core_clk``
+     - 867
+     - inverted
+     - ``u_engine.g_lane[2].u_lane.pair_weight[2]``
+     - ``u_engine.g_lane[1].u_lane.product_q_cos[23]``
+   * - 7
+     - ``fabric_clk``
+     - 493
+     - inverted
+     - ``u_regs.ctrl_ack``
+     - ``u_passthru.stage_data[108]``
+
+Each of the 32 clock gates opens in shift, its test enable on ``scan_en``. The shift-mode hold
+between the clocks at FF is +59.9 ps from ``core_clk`` to ``fabric_clk`` and +62.5 ps back, so
+the top may still bring the two clock pins within 31 ps of each other in shift mode, less its own
+hold margin.
+
+Timing views
+~~~~~~~~~~~~
+
+The views were read back against the final layout (``make compact-lp-handoff-check``). Worst
+slacks in the views, func mode, setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Stream inputs (35)
+     - 108.23
+     - 18.86
+   * - Stream outputs (61)
+     - 305.11
+     - 18.42
+   * - Register port inputs (24)
+     - 383.14
+     - 13.63
+   * - Register port outputs (34)
+     - 546.77
+     - 19.23
+   * - Bus inputs (144)
+     - 709.87
+     - 9.83
+   * - Bus outputs (144)
+     - 639.09
+     - 30.24
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 442 spare cells in 34 clusters, 1.09% of its 40,475 cells, on release 1.3's
+20 um grid. Each cluster holds 13 cells, release 1.3's mix with the AO21x1 replaced by a second
+AND2x2 and OR2x2, since release 1.4's metal-only ECO could not reach the AO21's adjacent input pins
+on M2. The wider cluster of 13 cells no longer fits two rows that held release 1.3's clusters, so those
+two grid points fall onto a neighbouring cluster's place and are merged with it (flow/spares.tcl),
+and no logic cell lies farther than 15.3 um from a cluster's centre (limit 20 um).
+handoff/rdi_compact_lp/spare_cells.csv gives each spare's name, cell, place and cluster, written
+from the final layout by ``make compact-lp-spare-list-committed``. A fix in metal alone uses them as
+the section on release 1.3's spares says.
