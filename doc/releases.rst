@@ -46,6 +46,16 @@ of paths at an SRAM, the power and the IR drop.
      - 1.125 GHz
      - the function of release 1.2 in a die of 181.44 x 103.68 um
      - handoff/rdi_compact/
+   * - ``rdi_compact_eco2``
+     - 1.4, clean-checkout release run r23
+     - 1.125 GHz
+     - release 1.3's final DEF and the metal-only abort-reporting ECO
+     - handoff/rdi_compact_eco2/
+   * - ``rdi_compact_lp``
+     - 1.5
+     - 1.125 GHz
+     - release 1.4's function with the power patch, laid out afresh in release 1.3's die
+     - handoff/rdi_compact_lp/
 
 Release 1.0, level ``rdi``
 --------------------------
@@ -618,11 +628,227 @@ Release 1.4 also closes two findings on release 1.3 (doc/design_review.rst, rows
 mutant survivors are listed with their benches, and ``rdi_compact``'s final DEF is held to release
 1.3's.
 
+Release 1.5, level ``rdi_compact_lp``
+-------------------------------------
+
+Release 1.5 draws a tenth less in the logic than release 1.4, for the SoC's cost-reduced revision,
+with release 1.4's function, die, pins, straps and bumps. A third patch (eco/power_recovery.patch)
+adds 23 clock gates behind the clock-gate wrapper: a data path and a result gate in each lane, a
+write gate in each chirp-store bank, the sequencer's rate gate and the detection unit's update and
+stored gates. The layout is new, in release 1.3's floorplan, with the clock tree's leaves aiming at
+45 ps. The plan's section "Power recovery" chooses each measure from release 1.4's breakdown
+(runs/r24_power_breakdown.rst), and runs/r27_power_measures.rst measures each alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``rdi_compact_lp`` (runs/r28_lp_signoff.rst)
+   * - Sign-off command
+     - SIGNOFF PASS
+     - SIGNOFF PASS with 29 checks in the working build (r28)
+   * - Logic power in the window (estimate)
+     - at most 90% of release 1.4's 28.706 mW
+     - 24.27 mW, 84.6%
+   * - Total power in the window (estimate)
+     - at most 54.6 mW
+     - 53.06 mW
+   * - Setup at SS, hold at FF
+     - not negative
+     - +36.7 ps, +7.6 ps
+   * - IR drop, VDD and VSS (estimate)
+     - at most 12.7 and 9.3 mV
+     - 7.20 and 5.81 mV
+   * - Shift-mode hold between the clocks at FF
+     - at least 31 ps each way
+     - +59.9 ps, +62.5 ps
+   * - Clock tree at SS
+     - insertion under 300 ps, port registers within 30 ps
+     - 227.5 to 259.2 ps, +15.1 ps (func), +22.7 ps (shift)
+   * - Die, pins, straps
+     - release 1.3's
+     - same pins, 489, against handoff/rdi_compact/rdi.lef
+   * - Spare cells
+     - about 1%, every logic cell near a cluster
+     - 442 in 34 clusters, 1.09%, within 15.3 um
+   * - SLVT share, cells at synthesis
+     - at most 35%, 36,000 planned
+     - 14.5%, 33,428
+
+The equivalence checker proves the gates that replace an enable exactly, and the benches alone
+show the lane data path gates, which it can't prove (plan, "Equivalence of the RTLs").
+
+Figures by level
+----------------
+
+The figures of releases 1.0 to 1.4 as the README of release 1.4 gave them, each with its run
+record. Release 1.5's are in its own section above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 11 11 11 11 11 11
+
+   * - Figure
+     - Target
+     - ``rdi``
+     - ``rdi_1250``
+     - ``rdi_eco1``
+     - ``rdi_1250_eco1``
+     - ``rdi_compact``
+     - ``rdi_compact_eco2``
+   * - Sign-off command, clean checkout
+     - SIGNOFF PASS
+     - PASS (r23)
+     - PASS (r23)
+     - PASS (r23)
+     - PASS (r23)
+     - PASS (r23)
+     - PASS (r23, after a Makefile fix)
+   * - Release bars
+     - pass
+     - pass, nothing open (r16)
+     - pass, nothing open (r16)
+     - pass, pending rows open (r18)
+     - pass, pending rows open (r18)
+     - pass, nothing open (r21)
+     - pass, nothing open (r23)
+   * - Die area, aspect
+     - at most 23,795 um2, 2:1 (compact 19,000 um2, 1.5 to 2.0)
+     - 23,794.6 um2, 216.00 x 110.16 um (r10)
+     - the same (r14)
+     - the same (r17)
+     - the same (r17)
+     - 18,811.7 um2, 181.44 x 103.68 um, 1.75, starting utilization 62.35% (r19)
+     - as ``rdi_compact`` (r22)
+   * - Setup at SS, func
+     - not negative
+     - +32.5 ps (r10)
+     - +27.6 ps (r14)
+     - +32.6 ps (r17)
+     - +27.6 ps (r17)
+     - +34.3 ps (r20)
+     - +34.3 ps (r22)
+   * - Hold at FF
+     - not negative
+     - +8.7 ps (r10)
+     - +8.5 ps (r14)
+     - +8.2 ps (r17)
+     - +6.2 ps (r17)
+     - +8.8 ps (r20)
+     - +8.8 ps (r22)
+   * - Shift-mode hold between the clocks at FF, core to fabric and back
+     - speed grade at or above ``rdi``, compact at least 31 ps
+     - +47.1, +31.2 ps (r08)
+     - +65.1, +62.0 ps (r14)
+     - not a target
+     - +65.1, +41.8 ps (r17)
+     - +54.1, +63.6 ps (r20)
+     - +54.1, +63.6 ps (r22)
+   * - Frame cycles, 32 hypotheses
+     - at most 33,750 (1.25 GHz: 37,500)
+     - 24,736 (r10)
+     - 24,736 (r14)
+     - 24,736 (r17)
+     - 24,736 (r17)
+     - 24,736 (r20)
+     - 24,736 (r22)
+   * - Static IR drop, VDD and VSS
+     - at most 3%, 1.25 GHz and compact at most ``rdi``'s in mV, an ECO at most its grade's
+     - 12.7, 9.3 mV (r10)
+     - 7.4, 5.9 mV (r14)
+     - 12.71, 9.34 mV, VDD 14 uV over, open (r17)
+     - 7.46, 5.93 mV, 9 and 2 uV over, open (r17)
+     - 7.54, 6.04 mV (r20)
+     - 7.54, 6.04 mV (r22)
+   * - Power while processing
+     - reported
+     - 56.7 mW (r10)
+     - 64.4 mW (r14)
+     - 56.7 mW (r17)
+     - 64.5 mW (r17)
+     - 57.5 mW (r20)
+     - 57.5 mW (r22)
+   * - SLVT share
+     - at most 35%
+     - 11.8% (r10)
+     - 14.5% (r14)
+     - 11.7% (r17)
+     - 14.4% (r17)
+     - 12.8% (r20)
+     - 12.8% (r22)
+   * - Cells at synthesis
+     - 52,000 planned (1.25 GHz: 38,000, compact: 36,000)
+     - 34,268 (r10)
+     - 35,293 (r14)
+     - 34,364 (r17)
+     - 35,255 (r17)
+     - 34,364 (r20)
+     - 34,308 (r22)
+   * - ECO cells added, removed, moved
+     - 52 to 56 and 48 to 52, 0, 0; metal-only: 0, 0, 0 and none resized, at most 23 nets
+     - no ECO
+     - no ECO
+     - 53, 0, 0 (r17)
+     - 49, 0, 0 (r17)
+     - no ECO
+     - 0, 0, 0, 0 resized, 23 nets routed again (r22)
+   * - Spare cells
+     - about 1%, every logic cell near a cluster
+     - none
+     - none
+     - none
+     - none
+     - 432 in 36 clusters, 1.06%, within 14.1 um (r20)
+     - 424 left in 36 clusters, 1.04%, within 14.2 um (r22)
+
+Where each check runs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - CI
+     - ``make signoff``
+   * - Sign-off command on the sources: lock, design, bench, coverage, mutants
+     - every level
+     - every level, within the whole run
+   * - Flow through placement with its stops, floorplan check, equivalence of the placed netlist
+     - ``rdi``, ``rdi_1250``, ``rdi_compact``, ``rdi_compact_lp``
+     - every level, on the final layout
+   * - Early sign-off run
+     - every level (ECO levels on the patched RTL's netlist)
+     -
+   * - Four-state reset check
+     - ``rdi`` and the ECO levels
+     - ECO levels, ``rdi_compact`` and ``rdi_compact_lp``
+   * - Idle bench with the new gates, equivalence of the power RTL with release 1.4's
+     - ``rdi_compact_lp``, with their bad cases
+     - ``rdi_compact_lp`` (idle bench)
+   * - Unit bench of the frame number, long run through its wrap
+     - ``rdi_eco1``, with their bad cases
+     - ``rdi_eco1`` (unit bench)
+   * - Bad cases on the sources and the placed design
+     - ``rdi`` (tests/cases), ``rdi_compact`` (floorplan, scan with spares), ``rdi_compact_eco2``
+       (the abort-reporting bench's three cases, the idle bench on the two survivors),
+       ``rdi_compact_lp`` (the logic-power report without a figure)
+     -
+   * - Read-back of the hand-off views, released DEFs, scan shift, clock report, SLVT, spares,
+       the metal-only ECO's connectivity, the logic power
+     -
+     - every level where it applies
+   * - Bad cases on the final layout
+     -
+     - ``rdi``, ``rdi_1250``, ``rdi_compact`` (with its released DEF), ``rdi_compact_eco2`` (with its
+       released DEF and the r22 split of net59), ``rdi_compact_lp``
+
 Rebuilding a release
 --------------------
 
-``make`` rebuilds every result of the six levels from the committed files, into build/,
-build/rdi_1250, build/rdi_eco1, build/rdi_1250_eco1, build/rdi_compact and build/rdi_compact_eco2. The hand-off views of each level come out
+``make`` rebuilds every result of the seven levels from the committed files, into build/,
+build/rdi_1250, build/rdi_eco1, build/rdi_1250_eco1, build/rdi_compact, build/rdi_compact_eco2
+and build/rdi_compact_lp. The hand-off views of each level come out
 in its build folder's handoff/ (GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and the
 SDC of both modes). Stages rerun only when the content of their inputs changes.
 
