@@ -332,3 +332,23 @@ and release 1.5.
      - not read
      - not read
      - r27_power_measures.rst
+   * - r26
+     - 940bb76
+     - the metal-only ECO's connectivity check on r22's splice and release 1.4's final DEF
+     - as r22
+     - 0
+     - as r22
+     - as r22
+     - as r22
+     - 6,045
+     - r26_metal_connectivity.rst
+   * - r28
+     - 62eb71f
+     - ``rdi_compact_lp`` whole sign-off run with ``--record``, PASS; own checks pass
+     - +36.7 (sign-off)
+     - 0
+     - +7.6 (FF)
+     - not read
+     - 0
+     - 5,941
+     - r28_lp_signoff.rst
