@@ -312,6 +312,7 @@ xprop-case:
 
 include tests/spares/spares.mk
 include tests/power/power_breakdown.mk
+include tests/drc/drc_markers.mk
 
 # IDLE AND CLOCK GATING
 # The extra bench of signoff/rdi.toml (tests/idle), with the runs that its [[extra_bench]] entry

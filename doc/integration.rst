@@ -734,6 +734,20 @@ A fix in metal alone takes the spares of the clusters nearest to the logic that 
   spares;
 - the spare list, the netlist and the views are written again, and unused spares stay tied.
 
+DRC markers of the open router
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on the block's final DEF with the block's own GCell grid, the open router's checker
+(``drt::check_drc``) reports 394 markers on M1 to M6: end-of-line keep-out, corner and metal
+spacing, end-of-line spacing and two minimum-width markers. All of them lie where one of the
+checker's tiles stops reading the layout (tiles of 7 x 7 GCells of 0.57 um, reading 2.0 um beyond
+their edges), and they move when the grid moves, so they are not faults of the layout. The sign-off
+routing check passes with no violation, and the sign-off DRC deck passed 66 of the 67 windows that
+hold them; window 5,9, with one corner-spacing marker on M2, is not yet checked
+(runs/r25_drc_markers.rst). A check of the SoC's top on its own GCell grid will show such markers at
+its own tile edges and none of these. Release 1.4 changes only its 23 ECO nets and adds no marker
+(r22), so the same holds for it.
+
 What differs from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
