@@ -330,7 +330,7 @@ counts as checked when a run that passed drew it.
 
 The verdict is the same for every class: a false marker of the checker's tiles. Each marker moves
 with the GCell grid, none arises with the sign-off routing check's tiles, which leaves out the
-markers that its own tiles make, and the deck passed every window that holds one but 5,9.
+markers that its own tiles make, and the deck passed every window that holds one (5,9 with seed 14, below).
 
 The deck has no end-of-line keep-out rule as such. Its nearest rules are the width, spacing,
 corner and tip-to-tip rules of each layer. Of these, M1.S.2, M4.S.3 to M4.S.5 and M5.S.5 are
@@ -349,9 +349,12 @@ What stays unchecked
 --------------------
 
 - Window 5,9 (one Corner Spacing marker on M2, at (52.23, 89.78) um beside a flip-flop of bank
-  2's write data) is still unchecked by the deck. The class is checked in 18 other windows. Seed
-  14 draws 5,9 (with 10,0 and 16,5) and is the run to make next.
-- 60 of the 209 windows are still unchecked, none of them with a marker but 5,9.
+  2's write data) was checked afterwards by seed 14 (``signoff run signoff/rdi_compact.toml -D
+  build=... --only drc --seed 14``), which passed with no judged marker, so the deck has passed
+  all 67 windows that hold a marker. The class table with that run added:
+  ``Corner Spacing,M2,yes,5,9,1,pass drc-seed-14``.
+- Seed 14 also drew 10,0 and 16,5. 57 of the 209 windows stay unchecked, none of them with a
+  marker.
 - The script's tile and reach are measured on this design and this version of the router. On
   another grid or router version they must be measured again, for example with a copy of the DEF
   whose grid is moved, as above.

@@ -355,8 +355,8 @@ and release 1.5.
    * - r25
      - 5a4c323 (scripts), release 1.3's final DEF
      - the open router's 394 DRC markers on ``rdi_compact`` classified: all at its tiles' edges;
-       sign-off routing passes; the deck checked 66 of the 67 windows that hold them, 149 of 209 in
-       all (r20's whole run and seeds 1 to 6, and seeds 8, 16, 17 and 29)
+       sign-off routing passes; the deck checked and passed all 67 windows that hold them, 152 of 209
+       in all (r20's whole run and seeds 1 to 6, and seeds 8, 14, 16, 17 and 29)
      - as r20
      - 0
      - as r20
