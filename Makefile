@@ -643,7 +643,9 @@ SIGNOFF_CASES_rdi_compact_lp := spares-case logic-power-case
 
 # At the metal-only ECO no layout stage reads the synthesised netlist of the patched RTL, but the
 # floorplan check and the sign-off command's equivalence do, so it is made here.
-level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL)) $(if $(METAL_ECO),eco-record spare-list $(NETLIST))
+# The low-power level's sign-off also compares its spare list, which only spare-list writes.
+level-signoff: $(FINAL_GDS) own-checks handoff $(SIGNOFF_CASES_$(LEVEL)) $(if $(METAL_ECO),eco-record spare-list $(NETLIST)) \
+  $(if $(filter rdi_compact_lp,$(LEVEL)),spare-list)
 	signoff run $(SIGNOFF_CONFIG)
 	$(if $(or $(ECO_LEVEL),$(filter rdi_compact rdi_compact_lp,$(LEVEL))),$(MAKE) LEVEL=$(LEVEL) ir-against-release)
 	$(if $(filter rdi_compact_lp,$(LEVEL)),$(MAKE) LEVEL=$(LEVEL) logic-power)
