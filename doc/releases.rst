@@ -52,7 +52,7 @@ of paths at an SRAM, the power and the IR drop.
      - release 1.3's final DEF and the metal-only abort-reporting ECO
      - handoff/rdi_compact_eco2/
    * - ``rdi_compact_lp``
-     - 1.5
+     - 1.5, clean-checkout release run r29
      - 1.125 GHz
      - release 1.4's function with the power patch, laid out afresh in release 1.3's die
      - handoff/rdi_compact_lp/
@@ -647,7 +647,8 @@ stored gates. The layout is new, in release 1.3's floorplan, with the clock tree
      - ``rdi_compact_lp`` (runs/r28_lp_signoff.rst)
    * - Sign-off command
      - SIGNOFF PASS
-     - SIGNOFF PASS with 29 checks in the working build (r28)
+     - SIGNOFF PASS with 29 checks in the working build (r28), and with ``--release`` and 30 checks
+       from a clean checkout (r29, commit 88993a1)
    * - Logic power in the window (estimate)
      - at most 90% of release 1.4's 28.706 mW
      - 24.27 mW, 84.6%

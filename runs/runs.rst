@@ -364,3 +364,14 @@ and release 1.5.
      - 0 (deck)
      - 6,045
      - r25_drc_markers.rst
+   * - r29 release
+     - f4bae0d, ``rdi_compact_lp``'s sign-off at 88993a1
+     - clean-checkout ``make signoff`` of all seven levels: six PASS with their DEFs equal,
+       ``rdi_compact_lp`` stopped at rebuilt (spare list unbuilt), then ``--release`` PASS
+     - +36.7 (``rdi_compact_lp``, sign-off)
+     - 0
+     - +7.6 (FF)
+     - as r28
+     - 0 (deck, 42 of 209 windows)
+     - 5,941
+     - r29_release_1_5.rst
