@@ -474,7 +474,9 @@ F11).
      - The markers are classified by rule, layer, place against the checker's tile edges and DRC
        window, each class with whether the sign-off routing check leaves it out and whether the
        deck checked windows that hold it. The same is done on release 1.5's layout.
-     - runs/r25_drc_markers.rst, ``make LEVEL=rdi_compact drc-markers`` and its bad case
+     - runs/r25_drc_markers.rst, ``make LEVEL=rdi_compact drc-markers`` and its bad case; on
+       release 1.5's layout runs/r29_release_1_5.rst (330 markers, all at tile edges, 24 of their
+       63 windows checked by the deck)
    * - F9
      - The metal-only ECO's own connectivity check joins shapes where they overlap, and passed the
        spliced DEF in which the extraction split ``net59`` (r22). A check that missed a real fault

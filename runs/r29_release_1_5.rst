@@ -89,5 +89,22 @@ The six earlier levels' figures are their releases': setup +32.5, +27.6, +32.6, 
 +34.3 ps at SS and hold +8.7, +8.5, +8.2, +6.2, +8.8 and +8.8 ps at FF, in the order of the table.
 Each level took 17 to 28 minutes, and ``make signoff`` ran from 20:52 to 23:27.
 
-Not run here: seeded DRC runs of the new layout (the whole run's draw alone), and the own checks of
-``rdi_compact_lp`` at 88993a1.
+The open router's markers on the new layout
+-------------------------------------------
+
+As r25 did for release 1.3, ``make LEVEL=rdi_compact_lp drc-markers`` ran the open router's check on
+the level's final DEF in the working build (equal to the release's, 50851d00...) and classified the
+markers against the deck's windows of r28's whole run:
+
+.. code-block:: text
+
+   DRC MARKERS: 330 markers, 330 at tile edges, 0 elsewhere, table build/drc-markers/rdi_compact_lp/classes.csv
+
+All 330 lie where the checker's tiles stop reading the layout, as release 1.3's 394 did, in the
+same rules (end-of-line keep-out, corner and metal spacing, end-of-line spacing, two minimum-width
+markers on M5) on M1 to M6. They lie in 63 windows, of which the whole run's draw of 42 windows
+checked and passed 24. The other 39 are unchecked by the deck (runs/r29_drc_markers_rdi_compact_lp.csv,
+written by scripts/drc_marker_classes.py), since no seeded DRC run of the new layout was made.
+
+Not run here: seeded DRC runs of the new layout, and the own checks of ``rdi_compact_lp`` at
+88993a1.
