@@ -96,9 +96,11 @@ Software starts frames in this order:
 2. Wait until ``STATUS`` reads 0x10, which is ``FLUSH`` alone. A register request made in the first
    cycle after ``fabric_rst_n`` rises is held and acknowledged at most six cycles later.
 3. Write ``HYP_COUNT``, ``SHIFT_BASE``, ``SHIFT_STEP``, ``PHASE_BASE``, ``PHASE_STEP`` and
-   ``IRQ_ENABLE``. A configuration that breaks the start rule of doc/interface.rst is refused.
+   ``IRQ_ENABLE``. A configuration that breaks the start rule of "Tambov-RDI interface" is refused.
 4. With the spectrum source idle, write ``START`` to ``COMMAND``. ``STARTED`` shows that the core
-   took it, and ``REFUSED`` or ``DROPPED`` that it did not.
+   took it, and ``REFUSED`` or ``DROPPED`` that it did not. Wait for one of them, not for
+   ``HANDSHAKE`` to fall, since the outcome can show after ``HANDSHAKE`` has fallen ("Tambov-RDI
+   interface", "Events").
 5. Let the source send the frame once ``STARTED`` is set. Beats sent earlier fall under ``FLUSH``
    and are discarded.
 6. Write the next start after ``FRAME_DONE``. A start while the core is busy is dropped. After a

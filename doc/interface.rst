@@ -257,7 +257,7 @@ Status
    * - 1
      - ``CAPTURE``
      - The core is capturing a frame, which includes the zero fill after an early ``spec_tlast`` or
-       an abort.
+       an abort and the discard after a chirp of 0 to 30 without ``spec_tlast`` on beat 127.
    * - 2
      - ``CORE_RESET``
      - The core is in reset.
@@ -313,10 +313,12 @@ shows at the next read.
      - ``ABORTED``
      - an abort ended a capture
 
-Events of the core reach ``EVENTS`` about four fabric cycles after they happen in the core. A reset
-of either domain never sets an event. Events that the core raises within about 13.3 ns
-before a core reset may be lost, which is 15 core cycles at 1.125 GHz and 17 at 1.25 GHz. The
-testbench does not reach this window.
+An event of the core reaches ``EVENTS`` about four fabric cycles after it happens in the core, and
+at most 14 when it follows another event by less than about eight fabric cycles, since the crossing
+carries one transfer at a time. A command's outcome can therefore show after ``HANDSHAKE`` has
+fallen. A reset of either domain never sets an event. Events that the core raises within about
+13.3 ns before a core reset may be lost, which is 15 core cycles at 1.125 GHz and 17 at 1.25 GHz.
+The testbench does not reach this window.
 
 Commands and configuration
 --------------------------
@@ -358,9 +360,10 @@ capture, except as stated here, and takes one beat a cycle.
 - A chirp whose ``spec_tlast`` comes on beat ``j < 127`` ends there. Bins ``j+1`` to 127 of that chirp
   are stored as zero, the frame's error flag is set and ``FORMAT_ERROR`` is raised. ``spec_tready``
   is low for up to 66 cycles while the zeros are written, and capture then goes on with the next chirp.
-- A chirp without ``spec_tlast`` on beat 127 ends at beat 127. The block then takes and discards beats
-  up to and including the next beat with ``spec_tlast``, sets the frame's error flag and raises
-  ``FORMAT_ERROR``. After chirp 31 the discard goes on as a flush (below) while the frame is processed.
+- A chirp without ``spec_tlast`` on beat 127 ends at beat 127, where the block sets the frame's error
+  flag and raises ``FORMAT_ERROR``. It then takes and discards beats up to and including the next
+  beat with ``spec_tlast``. After chirp 31 the discard goes on as a flush (below) while the frame is
+  processed.
 - An abort during capture stores zero for every bin not yet received, in this chirp and in all later
   chirps of the frame. ``spec_tready`` is low while the zeros are written, which takes up to 2,100
   cycles. The frame is then processed as usual, with its error flag set.
@@ -371,9 +374,10 @@ set.
 Flush
 ~~~~~
 
-``FLUSH`` is set by a core reset, by an abort that ends a capture and by every format error, and is
-cleared when the core accepts a start. An abort that is dropped leaves it as it is. While ``FLUSH`` is set and the core is not capturing, ``spec_tready`` is high and
-every beat is discarded. This drains the rest of a source frame that a reset, an abort or a missing
+``FLUSH`` is set, at once and also in mid-capture, by a core reset, by an abort that ends a capture
+and by every format error, and is cleared when the core accepts a start. An abort that is dropped
+leaves it as it is. While ``FLUSH`` is set and the core is not capturing, ``spec_tready`` is high
+and every beat is discarded. This drains the rest of a source frame that a reset, an abort or a missing
 ``spec_tlast`` has cut off, so it can't be taken as the start of the next frame.
 
 The block relies on the source to begin a frame only after a start. Software must write the next start
@@ -445,7 +449,8 @@ Throughput
 With 32 hypotheses and ``det_tready`` held high, the block takes at most 33,750 core cycles from the
 cycle that takes the last beat of chirp 31 to the cycle that sends the last detection beat. That is
 30 us at 1.125 GHz and 27 us at 1.25 GHz, so both grades fit the 30 us scan flyback.
-The passes alone take ``ceil(H / LANES) * 4096`` cycles.
+The passes alone take ``ceil(H / LANES) * 4096`` cycles, and the whole frame at most 200 cycles
+more.
 
 Resets
 ------
@@ -489,8 +494,11 @@ applied together, in any order and overlap, and from any state, and leave the bl
 
 A fabric reset in the middle of a start handshake leaves the start either carried out or not, and
 ``STARTED`` or ``DROPPED`` tells which unless the fabric was still in reset when the event arrived.
-A core reset in the middle of a start handshake always completes the handshake without starting a
-frame.
+A command that is still pending in a core in reset when a fabric reset begins is withdrawn. It is
+neither carried out nor reported.
+A core reset in the middle of a start handshake always completes the handshake. A start that the
+core took before the reset sets ``STARTED`` and its frame is lost to the reset. Otherwise the start
+is reported as ``DROPPED``.
 
 Requests that can meet
 ----------------------
@@ -516,6 +524,11 @@ Requests that can meet
      - The beat is held, the core stays busy, later starts are dropped
    * - Abort during processing or drain
      - Ignored, ``DROPPED`` set
+   * - Abort that reaches the core within a cycle of the last beat of chirp 31
+     - Either outcome: ``ABORTED`` with bits 48 and 49 (49 from release 1.4) and ``FLUSH`` set, or
+       ``DROPPED`` with the frame unchanged
+   * - Start that reaches the core within a cycle of the last detection beat
+     - Either outcome: ``STARTED`` and a capture, or ``DROPPED``
    * - Core reset during capture, processing or drain
      - Frame lost, no detection beats, ``FLUSH`` set, no event
    * - Fabric reset during capture, processing or drain
